@@ -1,0 +1,19 @@
+# LIBRARIES
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty $lib
+}
+
+# DESIGN
+if {[info exists ::env(INPUT_DB)]} {
+  read_db $::env(INPUT_DB)
+} else {
+  foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+    read_lef $lef
+  }
+  read_verilog $::env(NETLIST)
+  link_design $::env(DESIGN_NAME)
+}
+
+read_sdc $::env(SDC_FILE)
+source $::env(SETRC_FILE)
+set_dont_use $::env(DONT_USE_CELLS)

@@ -1,0 +1,28 @@
+foreach lef [list $::env(TECH_LEF) {*}$::env(SC_LEF) {*}$::env(ADDITIONAL_LEFS)] {
+  read_lef $lef
+}
+read_def $::env(PICTURE_DEF)
+
+# The view takes its display settings only inside a GUI session, which
+# gui::show opens and closes again around these commands. Cells, macros,
+# pins and fences are drawn, and the supply straps, which hide the cells,
+# are left out.
+set view {
+  gui::set_display_controls "*" visible false
+  gui::set_display_controls "Layers/*" visible true
+  gui::set_display_controls "Instances/*" visible true
+  gui::set_display_controls "Shape Types/*" visible true
+  gui::set_display_controls "Shape Types/Routing/*" visible false
+  gui::set_display_controls "Misc/Detailed view" visible true
+  gui::set_display_controls "Misc/Regions" visible true
+  gui::set_display_controls "Misc/Scale bar" visible true
+}
+# Each engine and the bus stages get a colour of their own.
+append view {
+  foreach engine {0 1 2 3} {
+    select -type Inst -name "gen_engine??${engine}??.u_engine/*" -highlight $engine
+  }
+  select -type Inst -name "u_bus_stages/*" -highlight 4
+}
+append view "save_image -resolution 0.9 [file normalize $::env(PICTURE)]"
+gui::show $view false

@@ -1,0 +1,23 @@
+# Symbol ports at the ECO budgets, 320 ps in and 347 ps out, on the same layout.
+set ::sym_in_delay 320
+set ::sym_out_delay 347
+source flow/open.tcl
+estimate_parasitics -placement
+
+set report [open $::env(REPORT_DIR)/$::env(STAGE)_ports_eco.txt w]
+puts $report [format "%-16s %8s %10s %10s" ports budget "setup ps" "hold ps"]
+foreach {label budget direction patterns} {
+  "symbol inputs" 320 from {sym_in_valid sym_in_data[*] sym_out_ready}
+  "symbol outputs" 347 to {sym_in_ready sym_out_valid sym_out_data[*]}
+} {
+  set ports [get_ports $patterns]
+  set setup [get_property [lindex [find_timing_paths -$direction $ports -path_delay max] 0] slack]
+  set hold [get_property [lindex [find_timing_paths -$direction $ports -path_delay min] 0] slack]
+  puts $report [format "%-16s %8s %10.1f %10.1f" $label $budget $setup $hold]
+}
+close $report
+
+report_checks -from [get_ports {sym_in_valid sym_in_data[*] sym_out_ready}] -group_path_count 5 -digits 1 \
+  > $::env(REPORT_DIR)/$::env(STAGE)_ports_eco_paths.txt
+report_checks -to [get_ports {sym_in_ready sym_out_valid sym_out_data[*]}] -group_path_count 5 -digits 1 \
+  >> $::env(REPORT_DIR)/$::env(STAGE)_ports_eco_paths.txt
