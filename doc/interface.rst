@@ -212,9 +212,9 @@ Where requests meet
    * - table write or read against engine use
      - cannot meet: refused with SLVERR while busy
    * - ``rst_n`` against a symbol transfer
-     - a transfer at ``E0`` completes at the port and its symbol is discarded with the rest of the block's contents
+     - at ``sym_in``, a transfer at ``E0`` completes at the port and its symbol is discarded with the rest of the block's contents; at ``sym_out``, a transfer at ``E0`` or ``E0 + 1`` completes and delivers a result from before the reset
    * - ``rst_n`` against an AXI access in the register file
-     - the access is answered with SLVERR; it may or may not have taken effect before ``E0``
+     - the access is answered with SLVERR; a write may or may not take effect at ``E0``; a register written so is cleared again by the core reset from ``E0 + 3``, and a gain-table entry written so stays
    * - ``axi_rst_n`` against an AXI access in the register file
      - the response is dropped; the access may or may not take effect; the next access waits until the old one is finished in the register file
    * - engines finishing windows out of order of start
@@ -237,11 +237,16 @@ first that samples it high:
      - ``E0``
      - ``H0 + 8``
    * - ``sym_out_valid``
-     - ``E0``
-     - not before ``H0 + 8``, and only with data from after the reset
+     - ``E0 + 1``; a symbol shown in the cycle after ``E0`` is a result from before the reset and may be taken at ``E0 + 1``
+     - not before ``H0 + 9``, and only with data from after the reset
    * - core ready (AXI accesses to the core answered OKAY)
      - ``E0``
      - ``H0 + 8``
+
+At power-up the outputs are undefined until the first reset has acted:
+``sym_in_ready`` until ``E0`` and ``sym_out_valid`` until ``E0 + 1`` of the
+first ``rst_n``, and the AXI handshakes until ``A0`` of the first
+``axi_rst_n``. A neighbour must take no transfer before then.
 
 ``axi_rst_n``, sampled low at an ``axi_clk`` edge ``A0``, clears ``awready``,
 ``wready``, ``arready``, ``bvalid`` and ``rvalid`` at ``A0``. They can rise again

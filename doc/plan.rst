@@ -553,10 +553,20 @@ The reset tree of the core has three register stages. With ``E0`` the ``clk``
 edge that first samples ``rst_n`` low and ``H0`` the first edge that samples it
 high again:
 
-- The port-facing flops (``sym_in_ready``, ``sym_out_valid``, the FIFO
+- The input side's port-facing flops (``sym_in_ready``, the input FIFO's
   pointers) clear at ``E0``, straight from the port, and are held clear until
   the last tree stage has released, plus a stretch of 4 cycles so that the
   AXI slave has seen the reset. ``sym_in_ready`` can rise first at ``H0 + 8``.
+- The output side's port-facing flops (``sym_out_valid``, the output FIFO's
+  pointers) take the same clear through one more flop, so they clear at
+  ``E0 + 1`` and are held one edge longer. ``rst_n`` enters on the west edge
+  and the output side stands in the south-east corner; the flop lets the
+  clear cross the die in a cycle of its own, where straight from the port it
+  would have had to cross after the port's input delay (run
+  ``placement_105dd7c``: -209 ps). A symbol that ``sym_out`` shows in the
+  cycle after ``E0`` is a result from before the reset and may still be
+  taken at ``E0 + 1``; the output FIFO then empties, and whatever the drain
+  writes until the clear ends is discarded.
 - The deeper logic is reset from ``E0 + 3`` and released at ``H0 + 3``.
 - Every functional clock gate is forced open by a flop set at ``E0``, so the
   gated clocks tick from ``E0 + 1`` through ``H0 + 4`` and the gated flops see

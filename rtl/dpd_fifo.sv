@@ -6,7 +6,7 @@ module dpd_fifo (
   input  logic        in_valid,
   output logic        in_ready,
   input  logic [31:0] in_data,
-  output logic        in_space,       // at least 8 words free
+  output logic        in_space,       // at least 9 words free
   output logic        out_valid,
   input  logic        out_ready,
   output logic [31:0] out_data,
@@ -59,7 +59,7 @@ module dpd_fifo (
       buffered <= buffered + {2'd0, issued_2} - {2'd0, pop};
       head <= head + {1'b0, pop};
       tail <= tail + {1'b0, issued_2};
-      in_space <= level <= 8'd120;
+      in_space <= level <= 8'd119;
     end
   end
 

@@ -246,7 +246,9 @@ module dpd_regfile #(
       if (table_we)
         table_entry <= table_entry + 7'd1;
 
-      if (!clear && step == DECODE && !refused) begin
+      // A write in the cycle that samples rst_n low may still land, since
+      // the reset clears it three edges later; its answer is SLVERR.
+      if (core_ready && step == DECODE && !refused) begin
         if (request_write) begin
           if (hit_ctrl) begin
             enable <= request_wdata[0];

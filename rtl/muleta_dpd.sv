@@ -62,6 +62,15 @@ module muleta_dpd #(
 
   assign port_clear = !rst_n || hold;
 
+  // The output side clears one edge later, through a flop of its own: rst_n
+  // enters on the west edge, and the output side stands in the south-east
+  // corner, a die's width away.
+  logic out_clear;
+
+  always_ff @(posedge clk) begin
+    out_clear <= port_clear;
+  end
+
   // INPUT PATH
   logic        in_slice_valid;
   logic        in_slice_ready;
@@ -216,6 +225,14 @@ module muleta_dpd #(
   logic        out_fifo_valid_in;
   logic [31:0] out_fifo_data_in;
   logic        out_fifo_space;
+  logic        out_space_q;
+
+  // The output FIFO's space crosses to the drain, and through the bypass on
+  // to the input FIFO, in a cycle of its own. The FIFO reports space with one
+  // word more in hand for that cycle.
+  always_ff @(posedge clk) begin
+    out_space_q <= out_fifo_space;
+  end
 
   dpd_clock_gate u_cg_drain (
     .clk     (clk),
@@ -240,7 +257,7 @@ module muleta_dpd #(
     .in_data      (in_fifo_data),
     .out_valid    (out_fifo_valid_in),
     .out_data     (out_fifo_data_in),
-    .out_space    (out_fifo_space),
+    .out_space    (out_space_q),
     .busy         (drain_busy),
     .clock_enable (drain_clock_enable)
   );
@@ -266,7 +283,7 @@ module muleta_dpd #(
   dpd_fifo u_output_fifo (
     .clk          (clk),
     .gclk         (out_fifo_gclk),
-    .clear        (port_clear),
+    .clear        (out_clear),
     .in_valid     (out_fifo_valid_in),
     .in_ready     (),
     .in_data      (out_fifo_data_in),
@@ -279,7 +296,7 @@ module muleta_dpd #(
 
   dpd_port_slice #(.WIDTH(32)) u_sym_out_slice (
     .clk       (clk),
-    .clear     (port_clear),
+    .clear     (out_clear),
     .in_valid  (out_fifo_valid),
     .in_ready  (out_fifo_ready),
     .in_data   (out_fifo_data),

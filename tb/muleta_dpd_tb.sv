@@ -137,8 +137,13 @@ module muleta_dpd_tb;
   int     high_edges = 0;               // consecutive clk edges that sampled rst_n high
   longint e0 = 0;                       // first edge of the last core reset
   longint h0 = 0;                       // first edge after it that sampled rst_n high
+  bit     low_sampled = 1'b0;           // the last clk edge sampled rst_n low
+  bit     out_reset = 1'b0;             // the edge before the last sampled rst_n low: the reset has reached sym_out
 
+  // sym_out takes the reset one edge after sym_in, so it sees it at the edges E0 + 1 to H0.
   always @(posedge clk) begin
+    out_reset = low_sampled;
+    low_sampled = !rst_n;
     if (!rst_n) begin
       if (high_edges > 0 || e0 == 0)
         e0 = cycle;
@@ -163,7 +168,7 @@ module muleta_dpd_tb;
   tb_symbol_sink u_sink (
     .clk,
     .cycle,
-    .in_reset (high_edges == 0),
+    .in_reset (out_reset),
     .valid    (sym_out_valid),
     .data     (sym_out_data),
     .ready    (sym_out_ready)
@@ -238,14 +243,20 @@ module muleta_dpd_tb;
 
   // PORT CHECKS
 
-  // The symbol ports stay quiet from the first reset edge through H0 + 7.
+  // the last clk edge, counted from E0 while rst_n is sampled low and from H0 after
+  function automatic string reset_edge();
+    if (high_edges == 0)
+      return $sformatf("E0 + %0d", cycle - e0);
+    return $sformatf("H0 + %0d", high_edges - 1);
+  endfunction
+
+  // sym_in_ready is low from E0 through H0 + 7. sym_out_valid is low from E0 + 1 through H0 + 8: what sym_out
+  // shows after E0 is a result from before the reset, and the sink checks it against the expected stream.
   always @(negedge clk) begin
-    if (cycle > 0 && high_edges <= 8) begin
-      if (sym_in_ready !== 1'b0)
-        error($sformatf("sym_in_ready high %0d edges after rst_n was sampled high", high_edges));
-      if (sym_out_valid !== 1'b0)
-        error($sformatf("sym_out_valid high %0d edges after rst_n was sampled high", high_edges));
-    end
+    if (cycle > 0 && high_edges <= 8 && sym_in_ready !== 1'b0)
+      error($sformatf("sym_in_ready high at edge %s", reset_edge()));
+    if (cycle > e0 && high_edges <= 9 && sym_out_valid !== 1'b0)
+      error($sformatf("sym_out_valid high at edge %s", reset_edge()));
   end
 
   // dac_bus_out repeats dac_bus_in two edges late
@@ -282,7 +293,8 @@ module muleta_dpd_tb;
     rst_n = 1'b0;
   endtask
 
-  // The ports stay closed until H0 + 8, so the counts restart here.
+  // sym_in stays closed until H0 + 8 and sym_out until H0 + 9, and a transfer at sym_out at E0 + 1 has been
+  // counted by now, so the counts restart here.
   task automatic core_reset_end();
     rst_n = 1'b1;
     in_base = u_source.sent;
@@ -476,6 +488,15 @@ module muleta_dpd_tb;
       tick();
     end
   endtask
+
+  // symbols taken at sym_out at a clk edge
+  function automatic int taken_at(longint at);
+    int count = 0;
+    for (int i = u_sink.stamps.size() - 1; i >= 0 && u_sink.stamps[i] >= at; i--)
+      if (u_sink.stamps[i] == at)
+        count++;
+    return count;
+  endfunction
 
   // The loader takes every symbol left in the input FIFO within this time when a load buffer is free.
   task automatic wait_loader();
@@ -679,9 +700,12 @@ module muleta_dpd_tb;
       tick();
     core_reset_begin();
     tick();
+    // The sink has checked a symbol taken at sym_out at E0 or E0 + 1 against the stream from before the reset.
+    // The rest of that stream is discarded: sym_out shows nothing through H0 + 8, and then the stream after it.
     u_source.abort();
     u_sink.expected.delete();
-    $display("rst_n low at edge %0d, %0d symbols in and %0d out", e0, u_source.sent, u_sink.received);
+    $display("rst_n low at edge %0d, %0d symbols in and %0d out, of them %0d at E0 and %0d at E0 + 1", e0,
+             u_source.sent, u_sink.received, taken_at(e0), taken_at(e0 + 1));
 
     // accesses while core ready is low
     check_reg(ID, 32'h0, 32'h0, SLVERR);
@@ -1236,6 +1260,54 @@ module muleta_dpd_tb;
     core_reset_end();
   endtask
 
+  // rst_n against transfers at sym_out. sym_out is stalled on a queue of symbols from before the reset, and the
+  // sink is ready from E0 + 1 on, or from E0 on. The symbol shown after E0 leaves at E0 + 1, in order; nothing
+  // else of the queue leaves.
+  task automatic out_meet(int first, int count, bit ready_at_e0, int low_edges);
+    longint limit;
+    int     out_before;
+    for (int i = 0; i < count; i++) begin
+      u_sink.expect_word(out_words[first + i]);
+      u_source.push(in_words[first + i], 0);
+    end
+    u_sink.hold(100000);
+    wait_sent();
+    limit = cycle + 500;
+    while (sym_out_valid !== 1'b1) begin
+      if (cycle > limit)
+        fatal($sformatf("sym_out shows nothing 500 cycles after %0d symbols in bypass", count));
+      tick();
+    end
+    // the rest queue up behind the symbol shown
+    tick(60);
+
+    // the sink has chosen its ready for the next edge, so it is ready from the one after on
+    out_before = u_sink.received;
+    u_sink.hold(0);
+    if (ready_at_e0)
+      tick();
+    core_reset_begin();
+    tick();
+    u_sink.expected.delete();
+    tick(low_edges - 1);
+    core_reset_end();
+
+    // Valid holds until the transfer, and the reset reaches sym_out at E0 + 1: the symbol stalled at E0 - 1 is
+    // taken at E0 if the sink is ready, else at E0 + 1. Behind a transfer at E0 the next one may leave at E0 + 1.
+    if (taken_at(e0) != int'(ready_at_e0))
+      error($sformatf("%0d symbols taken at E0, expected %0d", taken_at(e0), ready_at_e0));
+    if (taken_at(e0 + 1) > 1 || (!ready_at_e0 && taken_at(e0 + 1) != 1))
+      error($sformatf("%0d symbols taken at E0 + 1, expected %0s", taken_at(e0 + 1), ready_at_e0 ? "0 or 1" : "1"));
+    if (u_sink.received - out_before != taken_at(e0) + taken_at(e0 + 1))
+      error($sformatf("%0d symbols taken at sym_out around the reset at edge %0d, %0d of them at E0 or E0 + 1",
+                      u_sink.received - out_before, e0, taken_at(e0) + taken_at(e0 + 1)));
+    $display("sym_out stalled at rst_n, sink ready from %0s: %0d symbols taken at E0 and %0d at E0 + 1",
+             ready_at_e0 ? "E0" : "E0 + 1", taken_at(e0), taken_at(e0 + 1));
+    wait_core_ready();
+    tick(40);
+    check_counts();
+  endtask
+
   task automatic test_reset_meet();
     logic [31:0] value;
     logic [1:0]  write_resp;
@@ -1318,8 +1390,12 @@ module muleta_dpd_tb;
       check_reg(TAP_H + 4, 32'h0);
     end
 
-    // traffic after the meetings
+    // rst_n against transfers at sym_out
     load_case("bypass");
+    out_meet(100, 40, 1'b0, 1);
+    out_meet(200, 40, 1'b1, 3);
+
+    // traffic after the meetings
     for (int i = 0; i < 50; i++) begin
       u_sink.expect_word(out_words[i]);
       u_source.push(in_words[i], random_gap(1));

@@ -3,7 +3,7 @@
 module tb_symbol_sink (
   input  logic        clk,
   input  longint      cycle,
-  input  logic        in_reset,         // the last clk edge sampled rst_n low
+  input  logic        in_reset,         // the reset reached sym_out at the last clk edge (E0 + 1 to H0)
   input  logic        valid,
   input  logic [31:0] data,
   output logic        ready
