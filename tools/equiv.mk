@@ -10,7 +10,8 @@
 EQUIV_DIR := build/equiv
 EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_NETLIST ?= build/synth/$(DESIGN_NAME).v
-EQUIV_PLACE_DB ?= build/place/$(DESIGN_NAME).odb
+# The layout link proves the flow's last netlist, the routed one.
+EQUIV_PLACE_DB ?= build/route/$(DESIGN_NAME).odb
 EQUIV_WALL ?= 900
 EQUIV_MEMORY ?= 16
 

@@ -17,6 +17,9 @@ RUN_SYNTHESIS = $(PINNED) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
 # LAYOUT
 # $(RUN_LAYOUT) SCRIPT, with the stage's settings in the environment
 RUN_LAYOUT = $(PINNED) $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
+# The layout tool's own settings, which the stages read after the constraints.
+LAYOUT_HOOK := tools/layout_hook.tcl
+LAYOUT_EFFORT ?= normal
 
 # SIMULATION AND EQUIVALENCE
 RUN_SIMULATION = $(SIMULATOR) sim
