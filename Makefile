@@ -2,6 +2,8 @@ include flow/settings.mk
 include tools/tools.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/four_state.mk
+include tools/scan_shift.mk
 
 export
 
@@ -14,12 +16,19 @@ FLOORPLAN_DEF := $(BUILD)/floorplan/$(DESIGN_NAME).def
 PDN_DB := $(BUILD)/pdn/$(DESIGN_NAME).odb
 PLACE_DB := $(BUILD)/place/$(DESIGN_NAME).odb
 PLACE_DEF := $(BUILD)/place/$(DESIGN_NAME).def
+CTS_DB := $(BUILD)/cts/$(DESIGN_NAME).odb
+CTS_DEF := $(BUILD)/cts/$(DESIGN_NAME).def
+GRT_DB := $(BUILD)/grt/$(DESIGN_NAME).odb
+ROUTE_DB := $(BUILD)/route/$(DESIGN_NAME).odb
+ROUTE_DEF := $(BUILD)/route/$(DESIGN_NAME).def
+GDS := $(BUILD)/route/$(DESIGN_NAME).gds
 PICTURE := doc/images/placement.png
 
 # build may be a link into /var/cache, whose folder a new machine lacks.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: synth floorplan pdn place reports picture check-floorplan \
+.PHONY: synth floorplan pdn place cts grt route gds netlist reports check-route check-route-selftest \
+        power-sources check-power-sources picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
         ci model signoff-function early
 
@@ -27,6 +36,10 @@ synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
 pdn: $(PDN_DB)
 place: $(PLACE_DEF) $(REPORT_DIR)/place_timing.txt
+cts: $(CTS_DEF) $(REPORT_DIR)/cts_timing.txt
+grt: $(GRT_DB) $(REPORT_DIR)/grt_timing.txt
+route: $(ROUTE_DEF) $(REPORT_DIR)/route_timing.txt
+gds: $(GDS)
 
 # STAMPS
 # A stamp holds the sha256 of a stage's input files and settings, and is
@@ -37,29 +50,31 @@ define stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
+LAYOUT_OPEN := flow/open.tcl $(LAYOUT_HOOK)
 LAYOUT_LIBS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 
 $(STAMPS)/synth.sha256: FORCE
-	$(call stamp,$@,$(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(SLOW_LIB_FILES) $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS),\
+	$(call stamp,$@,$(RTL_FILES) $(SDC_FILE) $(SYNTHESIS_SCRIPT) $(SYNTH_LIB_FILES) $(TECH_LEF) $(SYNTH_SC_LEF) $(ADDITIONAL_LEFS),\
 	  "$(PARAMETERS)" "$(DONT_USE_CELLS)" "$(SYNTH_EFFORT)" "$(SYNTH_BLACKBOXES)" "$(SYNTH_KEEP_MODULES)")
 
 $(STAMPS)/floorplan.sha256: $(NETLIST) FORCE
-	$(call stamp,$@,$(NETLIST) $(SDC_FILE) flow/open.tcl flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_LIBS),\
+	$(call stamp,$@,$(NETLIST) $(SDC_FILE) $(LAYOUT_OPEN) flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_LIBS),\
 	  "$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(MACRO_HALO) $(SRAM_CHANNEL)" \
 	  "$(ECO_KEEPOUT_DEPTH) $(BUS_PIN_TRACKS) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)" \
 	  "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_FLOP) $(SCAN_CELL)")
 
 $(STAMPS)/pdn.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) flow/open.tcl flow/pdn.tcl $(LAYOUT_LIBS),"")
+	$(call stamp,$@,$(FLOORPLAN_DB) $(LAYOUT_OPEN) flow/pdn.tcl $(LAYOUT_LIBS),"")
 
 $(STAMPS)/place.sha256: $(PDN_DB) FORCE
-	$(call stamp,$@,$(PDN_DB) $(SDC_FILE) flow/open.tcl flow/place.tcl flow/scan_stitch.tcl $(LAYOUT_LIBS),\
-	  "$(PLACE_DENSITY) $(BUS_STAGE_DEPTH) $(SCAN_CHAINS) $(SCAN_CELL)")
+	$(call stamp,$@,$(PDN_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/place.tcl flow/scan_stitch.tcl flow/fences.tcl $(LAYOUT_LIBS),\
+	  "$(PLACE_DENSITY) $(BUS_STAGE_DEPTH) $(SCAN_CHAINS) $(SCAN_CELL) $(SETUP_MARGIN)" \
+	  "$(LAYOUT_HOOK) $(LAYOUT_EFFORT)")
 
 # SYNTHESIS
 $(NETLIST): $(STAMPS)/synth.sha256
 	@mkdir -p $(@D) $(REPORT_DIR)
-	LIB_FILES="$(SLOW_LIB_FILES)" LEF_FILES="$(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS)" \
+	LIB_FILES="$(SYNTH_LIB_FILES)" LEF_FILES="$(TECH_LEF) $(SYNTH_SC_LEF) $(ADDITIONAL_LEFS)" \
 	TOP=$(DESIGN_NAME) DONT_USE="$(DONT_USE_CELLS)" EFFORT=$(SYNTH_EFFORT) \
 	BLACKBOXES="$(SYNTH_BLACKBOXES)" KEEP_MODULES="$(SYNTH_KEEP_MODULES)" \
 	$(RUN_SYNTHESIS) > $(BUILD)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
@@ -78,13 +93,91 @@ $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/place.sha256
 	@mkdir -p $(@D)
 	INPUT_DB=$(PDN_DB) OUTPUT_DB=$(PLACE_DB) OUTPUT_DEF=$(PLACE_DEF) $(RUN_LAYOUT) flow/place.tcl > $(@D)/place.log 2>&1 || { tail -20 $(@D)/place.log; exit 1; }
 
+$(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
+	$(call stamp,$@,$(PLACE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/cts.tcl flow/fences.tcl $(LAYOUT_LIBS),\
+	  "$(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_DELAY_BUFFER)" \
+	  "$(CTS_BALANCE_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_EFFORT)")
+
+$(STAMPS)/grt.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/grt.tcl flow/fences.tcl $(LAYOUT_LIBS),\
+	  "$(ROUTING_LAYER_ADJUSTMENTS) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_EFFORT)")
+
+$(STAMPS)/route.sha256: $(GRT_DB) FORCE
+	$(call stamp,$@,$(GRT_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/route.tcl $(LAYOUT_LIBS),"$(FILL_CELLS)")
+
 $(STAMPS)/reports.sha256: $(PLACE_DB) FORCE
-	$(call stamp,$@,$(PLACE_DB) $(SDC_FILE) flow/open.tcl flow/report_timing.tcl flow/report_ports.tcl,"")
+	$(call stamp,$@,$(PLACE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
+
+$(STAMPS)/cts_reports.sha256: $(CTS_DB) FORCE
+	$(call stamp,$@,$(CTS_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
+
+$(STAMPS)/grt_reports.sha256: $(GRT_DB) FORCE
+	$(call stamp,$@,$(GRT_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
+
+$(STAMPS)/route_reports.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
+
+# CLOCK TREES AND ROUTING
+$(CTS_DB) $(CTS_DEF) &: $(STAMPS)/cts.sha256
+	@mkdir -p $(@D) $(REPORT_DIR)
+	INPUT_DB=$(PLACE_DB) OUTPUT_DB=$(CTS_DB) OUTPUT_DEF=$(CTS_DEF) $(RUN_LAYOUT) flow/cts.tcl > $(@D)/cts.log 2>&1 || { tail -20 $(@D)/cts.log; exit 1; }
+
+$(GRT_DB): $(STAMPS)/grt.sha256
+	@mkdir -p $(@D) $(REPORT_DIR)
+	INPUT_DB=$(CTS_DB) OUTPUT_DB=$@ $(RUN_LAYOUT) flow/grt.tcl > $(@D)/grt.log 2>&1 || { tail -20 $(@D)/grt.log; exit 1; }
+
+$(ROUTE_DB) $(ROUTE_DEF) &: $(STAMPS)/route.sha256
+	@mkdir -p $(@D) $(REPORT_DIR)
+	INPUT_DB=$(GRT_DB) OUTPUT_DB=$(ROUTE_DB) OUTPUT_DEF=$(ROUTE_DEF) $(RUN_LAYOUT) flow/route.tcl > $(@D)/route.log 2>&1 || { tail -20 $(@D)/route.log; exit 1; }
 
 # REPORTS
 $(REPORT_DIR)/place_timing.txt: $(STAMPS)/reports.sha256
 	STAGE=place INPUT_DB=$(PLACE_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/place/report_timing.log 2>&1
 	STAGE=place INPUT_DB=$(PLACE_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/place/report_ports.log 2>&1
+
+$(REPORT_DIR)/cts_timing.txt: $(STAMPS)/cts_reports.sha256
+	STAGE=cts CLOCKS_PROPAGATED=1 INPUT_DB=$(CTS_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/cts/report_timing.log 2>&1
+	STAGE=cts CLOCKS_PROPAGATED=1 INPUT_DB=$(CTS_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/cts/report_ports.log 2>&1
+
+$(REPORT_DIR)/grt_timing.txt: $(STAMPS)/grt_reports.sha256
+	STAGE=grt CLOCKS_PROPAGATED=1 PARASITICS=global_routing INPUT_DB=$(GRT_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/grt/report_timing.log 2>&1
+	STAGE=grt CLOCKS_PROPAGATED=1 PARASITICS=global_routing INPUT_DB=$(GRT_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/grt/report_ports.log 2>&1
+
+# GDS
+# The routed DEF streamed with the cells' layouts. The SRAMs have no layout
+# in the kit and stay empty cells.
+$(GDS): $(ROUTE_DEF) flow/gds.py
+	python3 flow/gds.py --def $(ROUTE_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) --empty $(MACROS) \
+	  --output $@ > $(BUILD)/route/gds.log 2>&1 || { tail -5 $(BUILD)/route/gds.log; exit 1; }
+
+# POWER SOURCES
+# The top level's M8 straps land on the block's M7 stripes. Their pitch and
+# offset are the integration notes', and the points go to sign-off.
+POWER_PITCH := 21.6
+POWER_OFFSET := 5.4
+POWER_SOURCES := signoff/muleta_dpd.power.toml
+
+power-sources: $(PLACE_DEF)
+	python3 scripts/power_sources.py --def $(PLACE_DEF) --pitch $(POWER_PITCH) --offset $(POWER_OFFSET) \
+	  --output $(POWER_SOURCES)
+
+# The committed points must be those of the current grid.
+check-power-sources: $(PLACE_DEF)
+	python3 scripts/power_sources.py --def $(PLACE_DEF) --pitch $(POWER_PITCH) --offset $(POWER_OFFSET) \
+	  --output $(BUILD)/power_sources.toml
+	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES)
+
+# NETLISTS
+# The netlist of a saved stage, for simulation: make netlist STAGE=route
+STAGE ?= place
+netlist: $(BUILD)/$(STAGE)/$(DESIGN_NAME).v
+$(BUILD)/%/$(DESIGN_NAME).v: $(BUILD)/%/$(DESIGN_NAME).odb flow/write_netlist.tcl
+	INPUT_DB=$< OUTPUT_NETLIST=$@ $(RUN_LAYOUT) flow/write_netlist.tcl > $(@D)/write_netlist.log 2>&1
+
+$(REPORT_DIR)/route_timing.txt: $(STAMPS)/route_reports.sha256
+	STAGE=route CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(ROUTE_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/route/report_timing.log 2>&1
+	STAGE=route CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(ROUTE_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/route/report_ports.log 2>&1
 
 reports: $(REPORT_DIR)/place_timing.txt
 
@@ -94,21 +187,41 @@ picture: $(PLACE_DEF)
 	  > $(BUILD)/place/picture.log 2>&1
 
 # CHECKS
-check-floorplan: $(PLACE_DEF) $(FLOORPLAN_DEF)
-	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+# CHECK_DEF is the placed DEF, or the routed one after routing.
+CHECK_DEF ?= $(PLACE_DEF)
+check-floorplan: $(CHECK_DEF) $(FLOORPLAN_DEF)
+	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --settings flow/settings.mk
 
+# The routed layout's router faults and slack, against signoff/pending
+check-route: $(ROUTE_DEF) $(REPORT_DIR)/route_timing.txt
+	python3 scripts/check_route.py --drc $(REPORT_DIR)/route_drc.rpt --timing $(REPORT_DIR)/route_timing.txt \
+	  --pending signoff/pending
+
+# A fault, a setup miss and a hold miss that the pending list lacks must each fail.
+check-route-selftest:
+	@mkdir -p $(BUILD)
+	@if python3 scripts/check_route.py --drc tests/cases/bad_route/route_drc.rpt \
+	     --timing tests/cases/bad_route/route_timing.txt --pending tests/cases/bad_route/pending \
+	     > $(BUILD)/bad_route.log 2>&1; then \
+	   echo "check_route.py passed a bad layout"; exit 1; \
+	 fi
+	@for item in "FAIL  router faults 1" "FAIL  clk setup slack -12.0" "FAIL  axi_clk hold slack -1.0"; do \
+	   grep -q "$$item" $(BUILD)/bad_route.log || { echo "not refused: $$item"; exit 1; }; \
+	 done
+	@echo "bad layout refused: $$(grep -c '^FAIL' $(BUILD)/bad_route.log) failures"
+
 # The bad floorplan must be refused on its outline, a macro in the bus band,
-# a pin on M8 and the missing chains.
+# a pin on M8, the missing chains and its share of SLVT cells.
 check-floorplan-selftest:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_floorplan.py --def tests/cases/bad_floorplan/bad.def \
-	     --lef $(ADDITIONAL_LEFS) --settings tests/cases/bad_floorplan/settings.mk \
+	     --lef $(SC_LEF) $(ADDITIONAL_LEFS) --settings tests/cases/bad_floorplan/settings.mk \
 	     > $(BUILD)/bad_floorplan.log 2>&1; then \
 	   echo "check_floorplan.py passed a bad floorplan"; exit 1; \
 	 fi
 	@for item in "FAIL  die" "FAIL  no macro in the bus band" "FAIL  shapes and pins on M1 to M7" \
-	             "FAIL  every chain runs"; do \
+	             "FAIL  every chain runs" "FAIL  SLVT cells 2 of 3"; do \
 	   grep -q "$$item" $(BUILD)/bad_floorplan.log || { echo "not refused: $$item"; exit 1; }; \
 	 done
 	@echo "bad floorplan refused: $$(grep -c '^FAIL' $(BUILD)/bad_floorplan.log) failures"
@@ -129,11 +242,13 @@ SIGNOFF_CONFIG := signoff/muleta_dpd.toml
 
 # The function checks need only the sources; open items of signoff/pending
 # leave the verdict OPEN, which passes.
+SIGNOFF_CORES ?= 4
+
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: $(PLACE_DEF)
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(BUILD)/signoff/early
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION
 ci:

@@ -145,7 +145,11 @@ foreach engine [lsort -integer [dict keys $engines]] {
 # The outer columns' widths set where the inner columns stand.
 set west_outer [expr {max([column_width [dict get $columns 0 outer]], [column_width [dict get $columns 1 outer]])}]
 set east_outer [expr {max([column_width [dict get $columns 2 outer]], [column_width [dict get $columns 3 outer]])}]
-set west_inner_x [snap [expr {$core_left + $west_outer + $channel}] $site_width up]
+# The inner west column stands a whole number of 2.16 um steps from the
+# outer one, so that its pins meet the M5 tracks and the SRAM grid's straps
+# as the outer column's do. At 32.67 um apart the router left 900 spacing
+# faults where wires reached the pins of its register-file macros.
+set west_inner_x [expr {$core_left + [snap [expr {$west_outer + $channel}] $macro_step up]}]
 set east_inner_right [snap [expr {$core_right - $east_outer - $channel}] $site_width]
 
 set west_outer_x [list width [list expr $core_left]]

@@ -17,3 +17,8 @@ if {[info exists ::env(INPUT_DB)]} {
 read_sdc $::env(SDC_FILE)
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
+
+# Settings that belong to one layout tool come from its own hook.
+if {[info exists ::env(LAYOUT_HOOK)]} {
+  source $::env(LAYOUT_HOOK)
+}

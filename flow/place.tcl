@@ -13,6 +13,14 @@ source flow/scan_stitch.tcl
 # buffer trees go in before the cells are legalised.
 estimate_parasitics -placement
 repair_design
+source flow/fences.tcl
+hold_bus_wires {^u_bus_stages\W+bus_out}
+
+# SETUP REPAIR
+# Sizing, threshold swaps and buffering on the placed cells, so that placed
+# timing judges the logic and not the first guess of synthesis.
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+adopt_fence_cells
 detailed_placement
 check_placement -verbose
 

@@ -1,8 +1,21 @@
 # Symbol ports at the ECO budgets, 320 ps in and 347 ps out, on the same layout.
 set ::sym_in_delay 320
 set ::sym_out_delay 347
+# After the tree, clocks are propagated and the port delays follow its mean.
+if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+  set ::clock_tree_built 1
+}
 source flow/open.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[info exists ::env(PARASITICS)]} {
+  estimate_parasitics -$::env(PARASITICS)
+} else {
+  estimate_parasitics -placement
+}
 
 set report [open $::env(REPORT_DIR)/$::env(STAGE)_ports_eco.txt w]
 puts $report [format "%-16s %8s %10s %10s" ports budget "setup ps" "hold ps"]

@@ -1,5 +1,18 @@
+# After the tree, clocks are propagated and the port delays follow its mean.
+if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+  set ::clock_tree_built 1
+}
 source flow/open.tcl
-estimate_parasitics -placement
+if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+  set_propagated_clock [all_clocks]
+}
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} elseif {[info exists ::env(PARASITICS)]} {
+  estimate_parasitics -$::env(PARASITICS)
+} else {
+  estimate_parasitics -placement
+}
 
 set report_dir $::env(REPORT_DIR)
 set stage $::env(STAGE)
@@ -46,5 +59,48 @@ foreach clock {clk axi_clk} {
 puts $summary ""
 puts $summary "design WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 close $summary
+
+# WORST SLACK BY UNIT
+# Registers are grouped by their instance path down to the unit (the engine's
+# parts by their own name), so a miss in one unit is not hidden behind another.
+proc unit_of {name} {
+  set parts [split [regsub -all {\\} $name ""] /]
+  if {[llength $parts] < 2} {
+    return top
+  }
+  set unit [lindex $parts 0]
+  if {[string match gen_engine* $unit] && [llength $parts] > 2 && [regexp {^u_\w+$} [lindex $parts 1]]} {
+    append unit /[lindex $parts 1]
+  }
+  return $unit
+}
+array set unit_worst {}
+array set unit_failing {}
+foreach pin [all_registers -data_pins] {
+  set slack [get_property $pin slack_max]
+  if {$slack eq "" || $slack > 1e20} {
+    continue
+  }
+  set unit [unit_of [get_full_name $pin]]
+  if {![info exists unit_worst($unit)]} {
+    set unit_worst($unit) $slack
+    set unit_failing($unit) 0
+  }
+  set unit_worst($unit) [expr {min($unit_worst($unit), $slack)}]
+  if {$slack < 0} {
+    incr unit_failing($unit)
+  }
+}
+set by_unit [open $report_dir/${stage}_units.txt w]
+puts $by_unit [format "%-40s %10s %8s" unit "WNS ps" failing]
+foreach unit [lsort [array names unit_worst]] {
+  puts $by_unit [format "%-40s %10.1f %8d" $unit $unit_worst($unit) $unit_failing($unit)]
+}
+close $by_unit
+
+# The worst paths inside the first engine, which the top's worst paths can hide.
+report_checks -path_delay max -to [get_pins -hierarchical gen_engine\[0\].u_engine/*/D] \
+  -group_path_count 10 -endpoint_path_count 1 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/${stage}_engine_paths.txt
 
 report_design_area

@@ -10,21 +10,29 @@ LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR := $(PLATFORM_DIR)/lef
 TECH_LEF := $(LEF_DIR)/asap7_tech_1x_201209.lef
 VT_TAGS := RVT LVT
-SC_LEF := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+# Repair in the layout may also take SLVT cells, on critical paths only.
+LAYOUT_VT_TAGS := $(VT_TAGS) SLVT
+SYNTH_SC_LEF := $(foreach vt,$(VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
+SC_LEF := $(foreach vt,$(LAYOUT_VT_TAGS),$(LEF_DIR)/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_1x_220121a.lef)
 MACROS := fakeram7_64x28 fakeram7_128x64 fakeregfile_128x64
 ADDITIONAL_LEFS := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 SETRC_FILE := $(PLATFORM_DIR)/setRC.tcl
+RCX_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+SC_GDS := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(patsubst %VT,%,$(vt))_220121a.gds)
 
 # Standard cells come before the SRAMs, so they set the units. The SRAMs have
 # one view only.
-SLOW_LIB_FILES := $(foreach vt,$(VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+SLOW_LIB_FILES := $(foreach vt,$(LAYOUT_VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
                   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+SYNTH_LIB_FILES := $(foreach vt,$(VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # SYNTHESIS
 # Every register maps to DFFHQNx1_ASAP7_75t_R, which has the scan twin
 # SDFHx1_ASAP7_75t_R. DFFHQx4 has none.
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFHQNx2* DFFHQNx3* \
-                  DFFLQ* DFFASR* DHL* DLL* DFFHQNx1_ASAP7_75t_L
+                  DFFLQ* DFFASR* DHL* DLL* DFFHQNx1_ASAP7_75t_L DFFHQNx1_ASAP7_75t_SL \
+                  ICGx*_ASAP7_75t_SL
 SYNTH_EFFORT := medium
 SYNTH_BLACKBOXES :=
 SYNTH_KEEP_MODULES := dpd_engine dpd_response dpd_primer dpd_loader dpd_drain dpd_regfile \
@@ -53,3 +61,26 @@ SCAN_CHAINS := 16
 # PLACEMENT
 PLACE_DENSITY := 0.68
 BUS_STAGE_DEPTH := 8
+# Setup slack, in ps, that repair at placement aims for.
+SETUP_MARGIN := 0
+
+# CLOCK TREES
+CTS_WIRE_LAYER := M5
+CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
+CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
+# SLVT buffers and a slew aim of 50 ps at the slow corner took the tree of clk
+# from 640 to 440 ps of insertion delay.
+# Slew aim at the register clock pins, in ps at the slow corner.
+CTS_MAX_SLEW := 50
+# axi_clk's root takes buffers until its mean arrival is this near clk's, in ps.
+CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_R
+CTS_BALANCE_TOLERANCE := 10
+# Hold slack, in ps, that repair after the tree aims for.
+HOLD_MARGIN := 5
+
+# ROUTING
+# Global routing capacity cut per layer, as a share.
+ROUTING_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
+# Each threshold voltage needs fill of its own implant beside its cells.
+FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
+                DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

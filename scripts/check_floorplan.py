@@ -5,6 +5,7 @@ import sys
 from collections import defaultdict
 
 TARGET_UTILIZATION = 61.0
+SLVT_SHARE = 25.0
 UTILIZATION_TOLERANCE = 0.5
 TARGET_RATIO = 1.4
 RATIO_TOLERANCE = 0.01
@@ -201,6 +202,22 @@ def main():
     setting_utilization = float(settings.get("CORE_UTILIZATION", "0"))
     report.check(setting_utilization == TARGET_UTILIZATION,
                  f"CORE_UTILIZATION setting {setting_utilization:g} (target {TARGET_UTILIZATION:g})")
+
+    # THRESHOLD VOLTAGES
+    # The share counts standard cells of the judged layout, taps and fill aside.
+    logic_cells = slvt_cells = 0
+    for component in design["components"].values():
+        macro = lef.get(component["master"])
+        if macro is None or macro["class"].startswith("BLOCK") or component["master"].startswith(("TAPCELL", "FILLER", "DECAP")):
+            continue
+        logic_cells += 1
+        if component["master"].endswith("_SL"):
+            slvt_cells += 1
+    if logic_cells:
+        share = 100 * slvt_cells / logic_cells
+        report.check(share <= SLVT_SHARE, f"SLVT cells {slvt_cells} of {logic_cells}, {share:.1f}% (at most {SLVT_SHARE:g}%)")
+    else:
+        report.check(False, "no standard cells found for the SLVT share (LEF of the cells missing?)")
 
     # PINS
     pins = design["pins"]
