@@ -137,10 +137,10 @@ module muleta_dpd_tb;
   int     high_edges = 0;               // consecutive clk edges that sampled rst_n high
   longint e0 = 0;                       // first edge of the last core reset
   longint h0 = 0;                       // first edge after it that sampled rst_n high
-  bit     low_sampled = 1'b0;           // the last clk edge sampled rst_n low
-  bit     out_reset = 1'b0;             // the edge before the last sampled rst_n low: the reset has reached sym_out
+  bit     low_sampled = 1'b0;           // rst_n sampled low at the last edge
+  bit     out_reset = 1'b0;             // output side in reset, E0 + 1 through H0
 
-  // sym_out takes the reset one edge after sym_in, so it sees it at the edges E0 + 1 to H0.
+  // The output side takes the reset one edge after the input side.
   always @(posedge clk) begin
     out_reset = low_sampled;
     low_sampled = !rst_n;
@@ -160,9 +160,10 @@ module muleta_dpd_tb;
 
   tb_symbol_source u_source (
     .clk,
-    .valid (sym_in_valid),
-    .data  (sym_in_data),
-    .ready (sym_in_ready)
+    .in_reset (low_sampled),
+    .valid    (sym_in_valid),
+    .data     (sym_in_data),
+    .ready    (sym_in_ready)
   );
 
   tb_symbol_sink u_sink (
@@ -243,20 +244,21 @@ module muleta_dpd_tb;
 
   // PORT CHECKS
 
-  // the last clk edge, counted from E0 while rst_n is sampled low and from H0 after
-  function automatic string reset_edge();
+  // last clk edge as E0 + n or H0 + n
+  function automatic string edge_name();
     if (high_edges == 0)
       return $sformatf("E0 + %0d", cycle - e0);
     return $sformatf("H0 + %0d", high_edges - 1);
   endfunction
 
-  // sym_in_ready is low from E0 through H0 + 7. sym_out_valid is low from E0 + 1 through H0 + 8: what sym_out
-  // shows after E0 is a result from before the reset, and the sink checks it against the expected stream.
+  // symbol handshakes in reset
+  // sym_out_valid is checked from E0 + 1, because a symbol shown just after E0 is still a result from before the
+  // reset. The sink checks that one against the expected stream.
   always @(negedge clk) begin
     if (cycle > 0 && high_edges <= 8 && sym_in_ready !== 1'b0)
-      error($sformatf("sym_in_ready high at edge %s", reset_edge()));
+      error($sformatf("sym_in_ready high at edge %s", edge_name()));
     if (cycle > e0 && high_edges <= 9 && sym_out_valid !== 1'b0)
-      error($sformatf("sym_out_valid high at edge %s", reset_edge()));
+      error($sformatf("sym_out_valid high at edge %s", edge_name()));
   end
 
   // dac_bus_out repeats dac_bus_in two edges late
@@ -293,8 +295,8 @@ module muleta_dpd_tb;
     rst_n = 1'b0;
   endtask
 
-  // sym_in stays closed until H0 + 8 and sym_out until H0 + 9, and a transfer at sym_out at E0 + 1 has been
-  // counted by now, so the counts restart here.
+  // The counts restart as rst_n rises. A transfer at sym_out due at E0 + 1 is already in the sink's count
+  // here, because the sink counts at the falling edge before a transfer.
   task automatic core_reset_end();
     rst_n = 1'b1;
     in_base = u_source.sent;
@@ -489,7 +491,7 @@ module muleta_dpd_tb;
     end
   endtask
 
-  // symbols taken at sym_out at a clk edge
+  // sym_out transfers at one clk edge
   function automatic int taken_at(longint at);
     int count = 0;
     for (int i = u_sink.stamps.size() - 1; i >= 0 && u_sink.stamps[i] >= at; i--)
@@ -685,9 +687,40 @@ module muleta_dpd_tb;
 
   // CORE RESET IN TRAFFIC
 
+  // Resets the core with the block idle and sends a window of one symbol through each engine. The reset
+  // starts on an axi_clk edge, which keeps the AXI accesses after it on the same clk cycles. The output
+  // cycles come back counted from H0.
+  task automatic windows_after_reset(int idle_cycles, ref longint times[$]);
+    int first;
+    tick(idle_cycles);
+    u_axi.step();
+    core_reset_begin();
+    tick(3);
+    core_reset_end();
+    wait_core_ready();
+    configure("cfg0", 1'b0);
+    set_enable(1'b1);
+    first = u_sink.stamps.size();
+    for (int e = 0; e < engines; e++) begin
+      u_sink.expect_word(out_words[seg_out_first[0]]);
+      u_source.push(in_words[seg_in_first[0]], 0);
+      wait_loader();
+      flush();
+    end
+    write_reg(CTRL, 32'h0);
+    wait_received(engines);
+    wait_idle(1'b0, 20000);
+    check_counts();
+    times.delete();
+    for (int i = first; i < u_sink.stamps.size(); i++)
+      times.push_back(u_sink.stamps[i] - h0);
+  endtask
+
   task automatic test_reset();
     logic [31:0] value;
     logic [1:0]  resp;
+    longint      first_times[$];
+    longint      times[$];
     load_case("reset");
     configure("cfg0");
     set_enable(1'b1);
@@ -700,8 +733,7 @@ module muleta_dpd_tb;
       tick();
     core_reset_begin();
     tick();
-    // The sink has checked a symbol taken at sym_out at E0 or E0 + 1 against the stream from before the reset.
-    // The rest of that stream is discarded: sym_out shows nothing through H0 + 8, and then the stream after it.
+    // Transfers at sym_out at E0 and E0 + 1 have been checked against the old stream. The rest of it is dropped.
     u_source.abort();
     u_sink.expected.delete();
     $display("rst_n low at edge %0d, %0d symbols in and %0d out, of them %0d at E0 and %0d at E0 + 1", e0,
@@ -754,6 +786,20 @@ module muleta_dpd_tb;
     wait_received(seg_out_len[1] + seg_out_len[2]);
     wait_idle(1'b0, 20000);
     check_counts();
+
+    // Every gated flop takes the reset whatever it held, and the same traffic after each reset must leave
+    // at the same cycles. The resets follow idle times of different lengths, which would shift an engine
+    // whose clock stopped through a reset.
+    load_case("flush");
+    u_sink.ready_percent = 100;
+    windows_after_reset(10, first_times);
+    for (int run = 1; run <= 2; run++) begin
+      windows_after_reset(10 + 2 * run, times);
+      for (int i = 0; i < times.size(); i++)
+        if (times[i] != first_times[i])
+          error($sformatf("window %0d after reset %0d left at H0 + %0d, after the first at H0 + %0d", i, run,
+                          times[i], first_times[i]));
+    end
   endtask
 
   // AXI RESET
@@ -1260,12 +1306,10 @@ module muleta_dpd_tb;
     core_reset_end();
   endtask
 
-  // rst_n against transfers at sym_out. sym_out is stalled on a queue of symbols from before the reset, and the
-  // sink is ready from E0 + 1 on, or from E0 on. The symbol shown after E0 leaves at E0 + 1, in order; nothing
-  // else of the queue leaves.
-  task automatic out_meet(int first, int count, bit ready_at_e0, int low_edges);
+  // rst_n with sym_out stalled on symbols from before the reset
+  task automatic reset_stalled_output(int first, int count, bit ready_at_e0, int low_edges);
     longint limit;
-    int     out_before;
+    int     received_before;
     for (int i = 0; i < count; i++) begin
       u_sink.expect_word(out_words[first + i]);
       u_source.push(in_words[first + i], 0);
@@ -1281,8 +1325,8 @@ module muleta_dpd_tb;
     // the rest queue up behind the symbol shown
     tick(60);
 
-    // the sink has chosen its ready for the next edge, so it is ready from the one after on
-    out_before = u_sink.received;
+    // ready rises one edge after the hold ends, because the sink has already set it for the coming edge
+    received_before = u_sink.received;
     u_sink.hold(0);
     if (ready_at_e0)
       tick();
@@ -1292,16 +1336,16 @@ module muleta_dpd_tb;
     tick(low_edges - 1);
     core_reset_end();
 
-    // Valid holds until the transfer, and the reset reaches sym_out at E0 + 1: the symbol stalled at E0 - 1 is
-    // taken at E0 if the sink is ready, else at E0 + 1. Behind a transfer at E0 the next one may leave at E0 + 1.
+    // The stalled symbol leaves at E0 if the sink is ready then, else at E0 + 1. After a transfer at E0 one more
+    // may leave at E0 + 1, and none leaves later.
     if (taken_at(e0) != int'(ready_at_e0))
       error($sformatf("%0d symbols taken at E0, expected %0d", taken_at(e0), ready_at_e0));
     if (taken_at(e0 + 1) > 1 || (!ready_at_e0 && taken_at(e0 + 1) != 1))
       error($sformatf("%0d symbols taken at E0 + 1, expected %0s", taken_at(e0 + 1), ready_at_e0 ? "0 or 1" : "1"));
-    if (u_sink.received - out_before != taken_at(e0) + taken_at(e0 + 1))
+    if (u_sink.received - received_before != taken_at(e0) + taken_at(e0 + 1))
       error($sformatf("%0d symbols taken at sym_out around the reset at edge %0d, %0d of them at E0 or E0 + 1",
-                      u_sink.received - out_before, e0, taken_at(e0) + taken_at(e0 + 1)));
-    $display("sym_out stalled at rst_n, sink ready from %0s: %0d symbols taken at E0 and %0d at E0 + 1",
+                      u_sink.received - received_before, e0, taken_at(e0) + taken_at(e0 + 1)));
+    $display("sym_out stalled at rst_n with the sink ready from %0s, %0d symbols taken at E0 and %0d at E0 + 1",
              ready_at_e0 ? "E0" : "E0 + 1", taken_at(e0), taken_at(e0 + 1));
     wait_core_ready();
     tick(40);
@@ -1392,8 +1436,8 @@ module muleta_dpd_tb;
 
     // rst_n against transfers at sym_out
     load_case("bypass");
-    out_meet(100, 40, 1'b0, 1);
-    out_meet(200, 40, 1'b1, 3);
+    reset_stalled_output(100, 40, 1'b0, 1);
+    reset_stalled_output(200, 40, 1'b1, 3);
 
     // traffic after the meetings
     for (int i = 0; i < 50; i++) begin
@@ -1420,7 +1464,7 @@ module muleta_dpd_tb;
       "bypass":         watchdog = 20000;
       "enable":         watchdog = 50000;
       "flush":          watchdog = 40000;
-      "reset":          watchdog = 50000;
+      "reset":          watchdog = 60000;
       "axi_reset":      watchdog = 40000;
       "config":         watchdog = 40000;
       "backpressure":   watchdog = 60000;

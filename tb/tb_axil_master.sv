@@ -28,6 +28,7 @@ module tb_axil_master (
   int     timeout_steps = 600;
   bit     abort = 0;
   bit     aborted = 0;
+  bit     started = 1'b0;              // the first axi_rst_n has acted
 
   // clk cycle of the last handshakes, responses and offers
   longint aw_cycle, ar_cycle, b_cycle, r_cycle, offer_cycle;
@@ -150,7 +151,7 @@ module tb_axil_master (
   endtask
 
   initial forever begin
-    wait (served != requested);
+    wait (started && served != requested);
     serve();
     if (req_check && !aborted)
       check_answer();
@@ -354,15 +355,19 @@ module tb_axil_master (
   logic [1:0]  r_held_resp;
   logic [31:0] r_held_data;
 
-  always @(posedge axi_clk)
+  always @(posedge axi_clk) begin
     reset_seen <= {reset_seen[0], axi_rst_n};
+    if (!axi_rst_n)
+      started <= 1'b1;
+  end
 
   // Outputs are cleared from the first edge that samples the reset low through the first that
-  // samples it high, and a response must hold until it is taken.
+  // samples it high, and a response must hold until it is taken. Nothing is judged before the first
+  // reset, because the handshakes are undefined at power-up.
   always begin
     @(negedge clk);
     #0.002;
-    if (axi_clk) begin
+    if (axi_clk && started) begin
       if (!reset_seen[0] || !reset_seen[1]) begin
         if (awready || wready || arready || bvalid || rvalid)
           error($sformatf("handshake outputs not clear in reset (awready %b wready %b arready %b bvalid %b rvalid %b)",

@@ -3,7 +3,7 @@
 module tb_symbol_sink (
   input  logic        clk,
   input  longint      cycle,
-  input  logic        in_reset,         // the reset reached sym_out at the last clk edge (E0 + 1 to H0)
+  input  logic        in_reset,         // output side in reset, E0 + 1 through H0
   input  logic        valid,
   input  logic [31:0] data,
   output logic        ready
@@ -17,6 +17,7 @@ module tb_symbol_sink (
   longint      hold_until = 0;          // ready stays low through this edge
   bit          stalled = 1'b0;
   logic [31:0] stalled_data;
+  bit          started = 1'b0;          // the first reset has reached sym_out
 
   initial ready = 1'b0;
 
@@ -35,6 +36,11 @@ module tb_symbol_sink (
   endfunction
 
   always @(negedge clk) begin
+    // Nothing is taken or judged until the first reset has reached sym_out, because sym_out_valid is
+    // undefined at power-up.
+    if (in_reset)
+      started = 1'b1;
+
     // valid and data must hold until the transfer
     if (stalled && !in_reset) begin
       if (!valid)
@@ -46,7 +52,7 @@ module tb_symbol_sink (
     if (cycle + 1 <= hold_until)
       ready = 1'b0;
     else
-      ready = ($urandom_range(0, 99) < ready_percent);
+      ready = ($urandom_range(0, 99) < ready_percent) && started;
 
     if (valid === 1'b1 && ready) begin
       if (expected.size() == 0) begin
@@ -60,7 +66,7 @@ module tb_symbol_sink (
       stamps.push_back(cycle + 1);
     end
 
-    stalled      = (valid === 1'b1) && !ready;
+    stalled      = started && (valid === 1'b1) && !ready;
     stalled_data = data;
   end
 

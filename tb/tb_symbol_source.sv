@@ -2,6 +2,7 @@
 
 module tb_symbol_source (
   input  logic        clk,
+  input  logic        in_reset,         // input side in reset, E0 through H0 - 1
   output logic        valid,
   output logic [31:0] data,
   input  logic        ready
@@ -12,6 +13,7 @@ module tb_symbol_source (
   int          sent = 0;
   bit          fire = 1'b0;             // transfer at the coming edge
   longint      refused = 0;             // cycles offered and not taken
+  bit          started = 1'b0;          // the first reset has reached sym_in
 
   initial begin
     valid = 1'b0;
@@ -35,14 +37,19 @@ module tb_symbol_source (
     fire  = 1'b0;
   endfunction
 
+  // Nothing is offered until the first reset has reached sym_in, because sym_in_ready is undefined at
+  // power-up.
   always @(negedge clk) begin
+    if (in_reset)
+      started = 1'b1;
+
     if (fire) begin
       sent++;
       void'(words.pop_front());
       void'(gaps.pop_front());
       valid = 1'b0;
     end
-    if (!valid && words.size() > 0) begin
+    if (started && !valid && words.size() > 0) begin
       if (gaps[0] > 0) begin
         gaps[0]--;
       end else begin
