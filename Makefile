@@ -21,14 +21,16 @@ CTS_DEF := $(BUILD)/cts/$(DESIGN_NAME).def
 GRT_DB := $(BUILD)/grt/$(DESIGN_NAME).odb
 ROUTE_DB := $(BUILD)/route/$(DESIGN_NAME).odb
 ROUTE_DEF := $(BUILD)/route/$(DESIGN_NAME).def
-GDS := $(BUILD)/route/$(DESIGN_NAME).gds
+FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
+FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
+GDS := $(BUILD)/final/$(DESIGN_NAME).gds
 PICTURE := doc/images/placement.png
 
 # build may be a link into /var/cache, whose folder a new machine lacks.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: synth floorplan pdn place cts grt route gds netlist reports check-route check-route-selftest \
-        power-sources check-power-sources picture check-floorplan \
+.PHONY: synth floorplan pdn place cts grt route final gds netlist reports check-route check-route-selftest \
+        power-sources check-power-sources picture layout-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
         ci model signoff-function early
 
@@ -39,6 +41,7 @@ place: $(PLACE_DEF) $(REPORT_DIR)/place_timing.txt
 cts: $(CTS_DEF) $(REPORT_DIR)/cts_timing.txt
 grt: $(GRT_DB) $(REPORT_DIR)/grt_timing.txt
 route: $(ROUTE_DEF) $(REPORT_DIR)/route_timing.txt
+final: $(FINAL_DEF) $(REPORT_DIR)/final_timing.txt
 gds: $(GDS)
 
 # STAMPS
@@ -95,7 +98,7 @@ $(PLACE_DB) $(PLACE_DEF) &: $(STAMPS)/place.sha256
 
 $(STAMPS)/cts.sha256: $(PLACE_DB) FORCE
 	$(call stamp,$@,$(PLACE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/cts.tcl flow/fences.tcl $(LAYOUT_LIBS),\
-	  "$(CTS_WIRE_LAYER) $(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_DELAY_BUFFER)" \
+	  "$(CTS_ROOT_BUFFER) $(CTS_BUFFERS) $(CTS_MAX_SLEW) $(CTS_DELAY_BUFFER)" \
 	  "$(CTS_BALANCE_TOLERANCE) $(SETUP_MARGIN) $(HOLD_MARGIN) $(LAYOUT_EFFORT)")
 
 $(STAMPS)/grt.sha256: $(CTS_DB) FORCE
@@ -113,6 +116,14 @@ $(STAMPS)/cts_reports.sha256: $(CTS_DB) FORCE
 
 $(STAMPS)/grt_reports.sha256: $(GRT_DB) FORCE
 	$(call stamp,$@,$(GRT_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
+
+$(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
+	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/fences.tcl $(RCX_RULES) $(LAYOUT_LIBS),\
+	  "$(FILL_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SKEW) $(LAYOUT_EFFORT)" \
+	  "$(ECO_HOLD_BUFFER) $(ECO_HOLD_STEP)")
+
+$(STAMPS)/final_reports.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
 
 $(STAMPS)/route_reports.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
@@ -143,13 +154,24 @@ $(REPORT_DIR)/grt_timing.txt: $(STAMPS)/grt_reports.sha256
 	STAGE=grt CLOCKS_PROPAGATED=1 PARASITICS=global_routing INPUT_DB=$(GRT_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/grt/report_timing.log 2>&1
 	STAGE=grt CLOCKS_PROPAGATED=1 PARASITICS=global_routing INPUT_DB=$(GRT_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/grt/report_ports.log 2>&1
 
+# ECO ON THE ROUTED DATABASE
+$(FINAL_DB) $(FINAL_DEF) &: $(STAMPS)/final.sha256
+	@mkdir -p $(@D) $(REPORT_DIR)
+	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$(@D)/eco.odb $(RUN_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
+	INPUT_DB=$(@D)/eco.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 \
+	  || { tail -20 $(@D)/eco_hold.log; exit 1; }
+
+$(REPORT_DIR)/final_timing.txt: $(STAMPS)/final_reports.sha256
+	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_timing.log 2>&1
+	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/final/report_ports.log 2>&1
+
 # GDS
-# The routed DEF streamed with the cells' layouts. The SRAMs have no layout
+# The final DEF streamed with the cells' layouts. The SRAMs have no layout
 # in the kit and stay empty cells.
-$(GDS): $(ROUTE_DEF) flow/gds.py
-	python3 flow/gds.py --def $(ROUTE_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+$(GDS): $(FINAL_DEF) flow/gds.py
+	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) --empty $(MACROS) \
-	  --output $@ > $(BUILD)/route/gds.log 2>&1 || { tail -5 $(BUILD)/route/gds.log; exit 1; }
+	  --output $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
 
 # POWER SOURCES
 # The top level's M8 straps land on the block's M7 stripes. Their pitch and
@@ -181,21 +203,26 @@ $(REPORT_DIR)/route_timing.txt: $(STAMPS)/route_reports.sha256
 
 reports: $(REPORT_DIR)/place_timing.txt
 
+layout-picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/images/layout.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
 picture: $(PLACE_DEF)
 	@mkdir -p $(dir $(PICTURE))
 	PICTURE_DEF=$(PLACE_DEF) QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl \
 	  > $(BUILD)/place/picture.log 2>&1
 
 # CHECKS
-# CHECK_DEF is the placed DEF, or the routed one after routing.
+# CHECK_DEF is the placed DEF, or the final one after routing.
 CHECK_DEF ?= $(PLACE_DEF)
 check-floorplan: $(CHECK_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --settings flow/settings.mk
 
-# The routed layout's router faults and slack, against signoff/pending
-check-route: $(ROUTE_DEF) $(REPORT_DIR)/route_timing.txt
-	python3 scripts/check_route.py --drc $(REPORT_DIR)/route_drc.rpt --timing $(REPORT_DIR)/route_timing.txt \
+# The final layout's router faults and slack, against signoff/pending
+check-route: $(FINAL_DEF) $(REPORT_DIR)/final_timing.txt
+	python3 scripts/check_route.py --drc $(REPORT_DIR)/final_drc.rpt --timing $(REPORT_DIR)/final_timing.txt \
 	  --pending signoff/pending
 
 # A fault, a setup miss and a hold miss that the pending list lacks must each fail.
@@ -245,7 +272,7 @@ SIGNOFF_CONFIG := signoff/muleta_dpd.toml
 SIGNOFF_CORES ?= 4
 
 signoff-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
 early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early

@@ -14,7 +14,12 @@ if {[info exists ::env(INPUT_DB)]} {
   link_design $::env(DESIGN_NAME)
 }
 
-read_sdc $::env(SDC_FILE)
+# A timing report on extracted wires reads the constraints only after the
+# extraction, as sign-off does, since the port delays count from the mean
+# clock arrival that the extraction changes.
+if {![info exists ::env(SDC_AFTER_EXTRACTION)]} {
+  read_sdc $::env(SDC_FILE)
+}
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 

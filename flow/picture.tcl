@@ -17,6 +17,15 @@ set view {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 }
+# The routed picture shows the signal and clock wires too, without supplies.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  append view {
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible true
+    gui::set_display_controls "Nets/Power" visible false
+    gui::set_display_controls "Nets/Ground" visible false
+  }
+}
 # Each engine and the bus stages get a colour of their own.
 append view {
   foreach engine {0 1 2 3} {

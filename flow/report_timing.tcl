@@ -2,12 +2,16 @@
 if {[info exists ::env(CLOCKS_PROPAGATED)]} {
   set ::clock_tree_built 1
 }
+if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
+  set ::env(SDC_AFTER_EXTRACTION) 1
+}
 source flow/open.tcl
 if {[info exists ::env(CLOCKS_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
+  read_sdc $::env(SDC_FILE)
 } elseif {[info exists ::env(PARASITICS)]} {
   estimate_parasitics -$::env(PARASITICS)
 } else {

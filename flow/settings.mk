@@ -65,7 +65,6 @@ BUS_STAGE_DEPTH := 8
 SETUP_MARGIN := 0
 
 # CLOCK TREES
-CTS_WIRE_LAYER := M5
 CTS_ROOT_BUFFER := BUFx12_ASAP7_75t_SL
 CTS_BUFFERS := BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL
 # SLVT buffers and a slew aim of 50 ps at the slow corner took the tree of clk
@@ -82,5 +81,12 @@ HOLD_MARGIN := 5
 # Global routing capacity cut per layer, as a share.
 ROUTING_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 # Each threshold voltage needs fill of its own implant beside its cells.
+# Hold slack, in ps, that the ECO on extracted wires aims for, and the skew
+# that the routed clock trees are evened out to.
+ECO_HOLD_MARGIN := 3
+ECO_MAX_SKEW := 25
+# Hold misses left on extracted wires get buffers of about this delay, in ps.
+ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
+ECO_HOLD_STEP := 12
 FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                 DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))
