@@ -10,8 +10,8 @@
 EQUIV_DIR := build/equiv
 EQUIV_RTL_FILES ?= $(RTL_FILES)
 EQUIV_NETLIST ?= build/synth/$(DESIGN_NAME).v
-# The layout link proves the flow's last netlist, the routed one.
-EQUIV_PLACE_DB ?= build/route/$(DESIGN_NAME).odb
+# The layout link proves the flow's last netlist, the routed one after the ECO.
+EQUIV_PLACE_DB ?= build/final/$(DESIGN_NAME).odb
 EQUIV_WALL ?= 900
 EQUIV_MEMORY ?= 16
 

@@ -2,7 +2,7 @@
 # scripts/scan_shift.py traces every chain of a netlist and writes a testbench
 # that shifts a pattern through all of them at once, and the simulator runs it.
 # The Makefile includes this file before it sets BUILD, so paths are spelled out.
-SCAN_NETLIST ?= build/route/$(DESIGN_NAME).v
+SCAN_NETLIST ?= build/final/$(DESIGN_NAME).v
 SCAN_DIR ?= build/scan_shift
 SCAN_CACHE ?= /var/cache/muleta-scan
 SCAN_SEED ?= 1

@@ -19,6 +19,8 @@ RUN_SYNTHESIS = $(PINNED) $(SYNTHESIS_TOOL) $(SYNTHESIS_SCRIPT)
 RUN_LAYOUT = $(PINNED) $(LAYOUT_TOOL) -no_splash -threads $(THREADS) -exit
 # The layout tool's own settings, which the stages read after the constraints.
 LAYOUT_HOOK := tools/layout_hook.tcl
+# Its routed repair, extraction and routing in a loop, for the ECO stage.
+LAYOUT_ECO_HOOK := tools/eco_hook.tcl
 LAYOUT_EFFORT ?= normal
 
 # SIMULATION AND EQUIVALENCE
