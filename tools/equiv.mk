@@ -111,7 +111,7 @@ equiv: $(foreach link,$(EQUIV_LINKS),$(EQUIV_DIR)/$(link)/exit_code)
 	   test "$$code" = 0 || status=1; \
 	 done; \
 	 test $$status = 0 || { echo "equivalence: FAILED"; exit 1; }; \
-	 echo "equivalence: placed netlist equals the RTL"
+	 echo "equivalence: final netlist equals the RTL"
 
 # SELF-TEST
 # One inverter of the third engine becomes a buffer in a copy of the placed
