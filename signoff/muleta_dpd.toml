@@ -1,10 +1,11 @@
-include = "signoff/muleta_dpd.limits.toml"
+include = ["signoff/muleta_dpd.limits.toml", "signoff/muleta_dpd.power.toml"]
 design = "design.json"
 patience = 3
 
 [files]
 synth = "build/synth/muleta_dpd.v"
-def = "build/place/muleta_dpd.def"
+def = "build/final/muleta_dpd.def"
+gds = "build/final/muleta_dpd.gds"
 
 # MODES
 

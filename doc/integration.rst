@@ -1,0 +1,86 @@
+Integration notes
+=================
+
+These notes are for the chip level that places ``muleta_dpd``. The figures
+come from the final layout of run ``first_routed_layout`` unless a line says
+otherwise.
+
+Outline and pins
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die
+     - 450.198 x 321.570 um, origin at the lower left corner
+   * - signal routing
+     - M1 to M7 inside the block; M8 and M9 are free for the top level
+   * - bus pins
+     - ``dac_bus_in[511:0]`` on the north edge and ``dac_bus_out[511:0]`` on
+       the south edge, M5, 0.096 um apart in a band at the middle of each edge,
+       bit ``i`` in and out at the same x
+   * - west pins
+     - ``sym_in_*``, ``scan_*``, ``rst_n``, ``clk``, ``axi_clk``, ``axi_rst_n``,
+       ``s_axil_*`` on M6, 0.256 um apart, centred on the edge's height
+   * - east pins
+     - ``sym_out_*`` on M6, centred at a sixth of the height
+   * - ECO area
+     - the east third of the south edge, 12 um deep, holds no pin and no macro
+
+Power
+-----
+
+The block's supply pins are its M7 stripes: VDD and VSS in pairs every
+10.8 um, 0.544 um wide, across the whole core height. The top level's mesh is
+expected to land on them from M8 straps that run east to west, one pair every
+21.6 um: VDD straps at ``y = 5.4 + 21.6 k`` um and VSS straps at
+``y = 16.2 + 21.6 k`` um, each with a via array onto every M7 stripe of its
+net. Sign-off feeds the block at exactly those landing points (630 for each
+net, in ``signoff/muleta_dpd.power.toml``, which ``make power-sources``
+writes from the layout). A top level with another strap pitch must rerun the
+block's drop analysis with its own points. The block holds the whole static
+drop budget of 2% per rail from these points; the top level's mesh is
+budgeted separately.
+
+Clocks
+------
+
+``clk`` (1.5 GHz) and ``axi_clk`` (750 MHz) must arrive at their pins with
+their rising edges aligned, as two outputs of one clock generator. Inside the
+block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
+layout) so that its registers see it with about the same mean latency as
+``clk``'s. On the estimates of the clock tree stage both means were 350 ps at
+the slow corner. Extracted, the ``clk`` tree is faster (a mean of about 215 ps)
+than the ``axi_clk`` tree, and the registers by the west and south-east pins
+arrive up to 65 ps after ``clk``'s mean; the port budgets below count from
+the mean, so a top level that times the block flat sees those registers
+late.
+
+Port timing
+-----------
+
+Every port budget counts from the mean clock arrival at the block's
+registers, as the constraints in ``constraints/func.sdc`` give it: 267 ps in
+and out on the symbol ports, 300 ps on the bus, 667 ps on the AXI ports
+against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. The symbol
+ports are to move to 320 ps in and 347 ps out for the planned ECO; the layout
+reports the slack at those budgets beside the functional ones.
+
+Resets and test
+---------------
+
+Both resets are synchronous and active low. The interface document's reset
+table gives each output's behaviour; at power-up the outputs are undefined
+until the first reset has acted. ``scan_en`` must be held low in functional
+operation. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``: 15
+on ``clk`` and one of 150 flops on ``axi_clk``, shifted at up to 100 MHz with
+both clock ports carrying the scan clock.
+
+Not delivered yet
+-----------------
+
+- No abstract (LEF) or timing view (Liberty) of the block is written yet.
+- The whole sign-off run has not been made on this layout; see the README's
+  status table for what was run.
