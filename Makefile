@@ -47,10 +47,12 @@ gds: $(GDS)
 # STAMPS
 # A stamp holds the sha256 of a stage's input files and settings, and is
 # rewritten only when that sum changes, so a stage reruns on content alone.
+# Each make writes its own temporary file, so runs side by side (CI starts
+# the early sign-off beside the flow) never share one.
 define stamp
 	@mkdir -p $(STAMPS)
-	@{ sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $(1).new
-	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+	@new=$(1).new.$$$$; { sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $$new; \
+	 if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
 LAYOUT_OPEN := flow/open.tcl $(LAYOUT_HOOK)
@@ -274,7 +276,10 @@ SIGNOFF_CORES ?= 4
 signoff-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/function
 
-early: $(PLACE_DEF)
+# The early run reads the placed DEF that the flow left, without asking make
+# to bring it up to date, since CI starts it beside the later stages.
+early:
+	@test -f $(PLACE_DEF) || { echo "no placed DEF: run make place first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
 # CONTINUOUS INTEGRATION

@@ -26,22 +26,46 @@ step() {
   record "$name" $?
 }
 
+# CORES
+# The flow and the equivalence proofs take cores 0 to 7, the early sign-off
+# 8 to 10 and the function sign-off 11 to 14, so the runs repeat.
+FLOW_CORES=0-7
+
 # FUNCTION
 # The sign-off's function checks need only the sources, so they run beside the flow.
-make -s signoff-function > build/ci/signoff-function.log 2>&1 &
+taskset -c 11-14 make -s signoff-function SIGNOFF_CORES=4 > build/ci/signoff-function.log 2>&1 &
 function_pid=$!
 
 step model make -s model
-step random-start make -s random-start
+step four-state make -s four-state FOUR_STATE_CORES=0-2
 step check-floorplan-selftest make -s check-floorplan-selftest
+step check-route-selftest make -s check-route-selftest
+step scan-shift-selftest make -s scan-shift-selftest
 
 # FLOW AT FULL SIZE
-step place make -s place
+step place make -s place reports CORES=$FLOW_CORES
 step check-floorplan make -s check-floorplan
-step early make -s early
-step equiv make -s equiv
-step equiv-selftest make -s equiv-selftest
+step check-power-sources make -s check-power-sources
 
+taskset -c 8-10 make -s early SIGNOFF_CORES=3 > build/ci/early.log 2>&1 &
+early_pid=$!
+
+step random-start taskset -c 8-10 make -s random-start
+step route make -s cts grt route final CORES=$FLOW_CORES
+# Streaming the GDS takes one core for several minutes, beside the checks.
+taskset -c 8 make -s gds > build/ci/gds.log 2>&1 &
+gds_pid=$!
+
+step check-route make -s check-route
+step check-layout make -s check-floorplan CHECK_DEF=build/final/muleta_dpd.def
+step scan-shift make -s netlist scan-shift STAGE=final SCAN_NETLIST=build/final/muleta_dpd.v SCAN_CORES=0-3
+step equiv make -s equiv CORES=$FLOW_CORES
+step equiv-selftest make -s equiv-selftest CORES=$FLOW_CORES
+
+wait "$gds_pid"
+record gds $?
+wait "$early_pid"
+record early $?
 wait "$function_pid"
 record signoff-function $?
 
