@@ -6,7 +6,8 @@ cases through it. Each finding below gives the failing case, its severity, the
 fix taken into the specification (or the reason for none), and the test or run
 that covers it. Findings R1 to R10 came from the first review of the plan. S1
 to S4 came from a second reading of the plan and were each checked against the
-specification as it now stands. P1 came from the placed design and is open.
+specification as it now stands. P1 came from the placed design, and B1 and B2
+from writing tests against mutants that survived.
 
 .. list-table::
    :header-rows: 1
@@ -133,8 +134,10 @@ specification as it now stands. P1 came from the placed design and is open.
      - Every functional clock gate is forced open from the first reset edge
        until ``H0 + 4``.
      - the bench's reset and workload runs from three random power-up states
-       (``make random-start``), which pass; a trial RTL that cleared the output
-       side one edge late failed them
+       (``make random-start``), which pass; the reset run's three resets of the
+       idle core, whose outputs must leave at the same cycles as after the
+       first reset (they catch engine 2's gate left shut during reset); the
+       four-state reset run, which fails on an X edge at any gate after ``E0``
    * - S4
      - A one-cycle ``rst_n`` between two ``axi_clk`` edges dropped a table read
        that the slave had passed on, so the bus hung; an ``axi_rst_n`` made the
@@ -154,9 +157,33 @@ specification as it now stands. P1 came from the placed design and is open.
        must cross the die to the south-east corner in the same cycle, and the
        placed design misses that by 209 ps.
      - high
-     - Open. The proposed fix takes ``rst_n`` into a flop by its pin and clears
-       the output side one edge later, which changes the reset timing table of
-       the interface. The testbench checks that table exactly and failed a
-       trial of the change, so the specification must change first.
-     - placed timing (``runs/placement_105dd7c.rst``); the testbench's reset
-       runs
+     - Fixed. The output side takes the clear through a flop of its own, so it
+       clears at ``E0 + 1`` and is held one edge longer; the interface's reset
+       table says so, and a symbol shown in the cycle after ``E0`` is a result
+       from before the reset. The output FIFO then had +39 ps after placement.
+     - placed timing (``runs/placement_repair.rst``); the testbench's reset and
+       reset_meet runs, which check the new table exactly and fail on copies
+       of the RTL with the old clear or one flop more
+   * - B1
+     - The specification gave window ``w`` to engine ``w mod ENGINES`` but did
+       not say where ``w`` restarts. After a flush the loader hands the fresh
+       stream's first window to the engine after the last one used, while a
+       reading of "fresh stream" would restart at engine 0.
+     - low
+     - Settled in the specification to the built behaviour: windows are
+       counted from the last reset, across flushes and mode switches, and the
+       drain follows the same count. Order and values at the ports are the
+       same either way; only ``STATUS`` bits 12 to 8 and the timing differ.
+     - the flush runs of the testbench (order and values); the engine that a
+       window takes is not checked by any run
+   * - B2
+     - The testbench cannot see an engine lane that sits out an update slot
+       or repeats a lead-in slot, since it checks values and order and, for
+       timing, only the steady-state rate and the cycle of each output after
+       a reset. Its ``flush`` call also assumes that the loader has taken
+       every symbol sent before it.
+     - low
+     - Open, listed as a weakness of the testbench. The mutants that only a
+       late primer would show (24 and 90 of the last draw) survive for this
+       reason.
+     - none yet

@@ -31,7 +31,10 @@ Data flow
 - The framer pushes symbols into the input FIFO through a register slice.
 - The loader cuts the stream into windows of 64 symbols (4 leading guards, 56
   centre symbols, 4 trailing guards). Consecutive windows overlap by 8
-  symbols. Window ``w`` goes to engine ``w mod ENGINES``.
+  symbols. Window ``w`` goes to engine ``w mod ENGINES``. Windows are counted
+  from the last reset, across flushes and mode switches, so the first window
+  of a fresh stream goes to the engine after the one that took the last
+  window; the drain follows the same count.
 - Each engine runs two windows at once, in lanes A and B, and makes the
   configured number of passes (1 to 3) over each.
 - The drain takes finished windows in order and writes their real centre
@@ -634,7 +637,7 @@ utilization (cells and macros over the core). The SRAMs take 6,780 um2.
 - Signals route on M1 to M7. M8 and M9 are left to the top level's power.
 
 The floorplan script derives the sizes from the synthesized netlist, so the
-outline follows the RTL until it is frozen. For commit ``105dd7c``:
+outline follows the RTL until it is frozen. For commit ``9c1da34``:
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -644,13 +647,16 @@ outline follows the RTL until it is frozen. For commit ``105dd7c``:
      - Reason
    * - core area
      - 143,100 um2 (448.0 x 319.4 um)
-     - 80,427 um2 of cells after the scan swap and 6,782 um2 of SRAM at 61%
+     - 80,434 um2 of cells after the scan swap and 6,782 um2 of SRAM at 61%
    * - die
      - 450.2 x 321.6 um
      - core plus 1.08 um a side, width 1.4 times height
    * - SRAM columns
-     - two a side per engine, 18 um apart
-     - the inner column's pins face a channel of about 16 um of rows, which still get taps
+     - two a side per engine, 18 um apart in the east; in the west the inner
+       column stands a whole number of 2.16 um steps from the outer one
+     - the inner column's pins face a channel of about 16 um of rows, which
+       still get taps; west pins then meet the M5 tracks and the SRAM grid as
+       the outer column's do
    * - bus pins
      - 512 a side on M5, two tracks apart, a band of 49 um
      - well inside the middle third; bit ``i`` in and out at the same x
@@ -673,3 +679,8 @@ SRAM column that reach the macros' M4 supply pins. The M7 straps are the
 block's power pins. The SRAMs are counted at 2 mW per 64-word macro and 3 mW
 per 128-word macro (86 mW for the 34, estimates). Static drop must stay within
 2% of the supply on each rail at the slow corner.
+
+The top level's M8 straps are expected every 21.6 um per net, east to west,
+VDD at ``y = 5.4 + 21.6 k`` um and VSS half a pitch above, each landing on
+every M7 stripe of its net. Sign-off feeds the block at those landing points,
+630 a net. The integration notes give the same figures to the top level.

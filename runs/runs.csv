@@ -7,3 +7,15 @@ full_rtl_placement,c7374ab working tree rtl sum d9ee4bd7,place,-478.4,-5617649.2
 placement_0f3d54f,commit 0f3d54f,place,-362.4,-1589092.1,-5.2,0.098,,91489
 scan_chain_ends,13a7cfa working tree with scan loops from the west pins,place,-216.1,-1250715.1,-8.4,0.098,,91483
 placement_105dd7c,commit 105dd7c,place,-209.2,-763670.5,-9.1,0.099,,89665
+placement_repair,4bb0afe with setup repair,place,-219.3,-471831.2,-9.1,,,
+placement_repair,9c1da34 working tree with fence members,place,-88.0,-469461.7,-8.0,,,
+placement_repair,9c1da34 working tree with SLVT repair,place,-109.1,-78126.5,-9.6,,,89031
+placement_repair,9c1da34 working tree with bus wires held and high effort,place,-64.6,-149287.7,-9.6,,,89158
+placement_repair,9c1da34 working tree with bus wires held,place,-63.9,-77775.2,-9.6,,,89035
+first_routed_layout,9c1da34 inner west column 32.67 um from the outer,route,,,,0,995,
+first_routed_layout,9c1da34 clock wires priced on M5,route,31.4,0.0,-97.6,0,0,
+first_routed_layout,9c1da34 with extraction rules in the estimates,place,-22.8,-140.6,-9.9,,,88845
+first_routed_layout,9c1da34 with extraction rules in the estimates,route,25.3,0.0,-39.1,0,0,
+first_routed_layout,9c1da34 with d2f0d49 flow,cts,-8.1,-10.2,7.7,,,89988
+first_routed_layout,9c1da34 with d2f0d49 flow,grt,-1.0,-1.0,13.9,0,,
+first_routed_layout,9c1da34 with d2f0d49 flow,final,17.5,0.0,8.3,0,0,
