@@ -225,17 +225,20 @@ check-floorplan: $(CHECK_DEF) $(FLOORPLAN_DEF)
 # The final layout's router faults and slack, against signoff/pending
 check-route: $(FINAL_DEF) $(REPORT_DIR)/final_timing.txt
 	python3 scripts/check_route.py --drc $(REPORT_DIR)/final_drc.rpt --timing $(REPORT_DIR)/final_timing.txt \
-	  --pending signoff/pending
+	  --ports $(REPORT_DIR)/final_ports_eco.txt --pending signoff/pending
 
-# A fault, a setup miss and a hold miss that the pending list lacks must each fail.
+# A fault, a setup miss, a hold miss and a port miss at the ECO budget that
+# the pending list lacks must each fail.
 check-route-selftest:
 	@mkdir -p $(BUILD)
 	@if python3 scripts/check_route.py --drc tests/cases/bad_route/route_drc.rpt \
-	     --timing tests/cases/bad_route/route_timing.txt --pending tests/cases/bad_route/pending \
+	     --timing tests/cases/bad_route/route_timing.txt --ports tests/cases/bad_route/ports_eco.txt \
+	     --pending tests/cases/bad_route/pending \
 	     > $(BUILD)/bad_route.log 2>&1; then \
 	   echo "check_route.py passed a bad layout"; exit 1; \
 	 fi
-	@for item in "FAIL  router faults 1" "FAIL  clk setup slack -12.0" "FAIL  axi_clk hold slack -1.0"; do \
+	@for item in "FAIL  router faults 1" "FAIL  clk setup slack -12.0" "FAIL  axi_clk hold slack -1.0" \
+	             "FAIL  symbol inputs setup slack at the ECO budget -24.0"; do \
 	   grep -q "$$item" $(BUILD)/bad_route.log || { echo "not refused: $$item"; exit 1; }; \
 	 done
 	@echo "bad layout refused: $$(grep -c '^FAIL' $(BUILD)/bad_route.log) failures"

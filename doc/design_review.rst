@@ -186,4 +186,5 @@ from writing tests against mutants that survived.
      - Open, listed as a weakness of the testbench. The mutants that only a
        late primer would show (24 and 90 of the last draw) survive for this
        reason.
-     - none yet
+     - the mutant run of ``runs/second_function_signoff.rst``, whose
+       survivors 24 and 90 need a late primer

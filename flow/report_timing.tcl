@@ -64,6 +64,52 @@ puts $summary ""
 puts $summary "design WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, TNS [sta::format_time [sta::total_negative_slack_cmd max] 1] ps"
 close $summary
 
+# CLOCK ARRIVALS
+# Insertion delay and spread per clock over every register and macro clock
+# pin, each pin at the middle of its early and late arrival, and the port
+# registers' distance from the mean, which the port budgets count from.
+if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+  set data_inputs [get_ports -filter "direction == input" {sym_* dac_bus_in* s_axil_* rst_n axi_rst_n scan_in*}]
+  set port_sinks [concat \
+    [get_fanout -from $data_inputs -endpoints_only] \
+    [get_fanin -to [all_outputs] -startpoints_only]]
+  set port_cells {}
+  foreach pin $port_sinks {
+    dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+  }
+  set clocks_report [open $report_dir/${stage}_clocks.txt w]
+  puts $clocks_report [format "%-8s %7s %9s %9s %9s %9s %9s %14s" clock pins "min ps" "mean ps" "max ps" \
+    "spread ps" "port regs" "port off ps"]
+  foreach clock {clk axi_clk} {
+    set arrivals {}
+    set port_arrivals {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+      set late [get_property $pin arrival_max_rise]
+      set early [get_property $pin arrival_min_rise]
+      if {$late eq "" || $early eq ""} {
+        continue
+      }
+      set middle [expr {($late + $early) / 2.0}]
+      lappend arrivals $middle
+      if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_arrivals $middle
+      }
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set port_offset 0.0
+    foreach arrival $port_arrivals {
+      if {abs($arrival - $mean) > abs($port_offset)} {
+        set port_offset [expr {$arrival - $mean}]
+      }
+    }
+    puts $clocks_report [format "%-8s %7d %9.1f %9.1f %9.1f %9.1f %9d %+14.1f" $clock [llength $arrivals] \
+      [tcl::mathfunc::min {*}$arrivals] $mean [tcl::mathfunc::max {*}$arrivals] \
+      [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] \
+      [llength $port_arrivals] $port_offset]
+  }
+  close $clocks_report
+}
+
 # WORST SLACK BY UNIT
 # Registers are grouped by their instance path down to the unit (the engine's
 # parts by their own name), so a miss in one unit is not hidden behind another.

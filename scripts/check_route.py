@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Holds the routed layout's router faults and slack to the open items of signoff/pending."""
+"""Holds the routed layout's router faults, slack and ECO port slack to the open items of signoff/pending."""
 import argparse
 import re
 import sys
@@ -39,10 +39,32 @@ def slacks(path):
     return found
 
 
+def port_slacks(path):
+    """{(ports, 'setup' or 'hold'): slack in ps} at the ECO's budgets."""
+    found = {}
+    with open(path) as report:
+        lines = report.read().splitlines()
+    if not lines or not lines[0].startswith("ports"):
+        raise ValueError(f"{path}: no header line")
+    for line in lines[1:]:
+        if not line.strip():
+            continue
+        found_line = re.match(r"^(.*?)\s+(\d+)\s+(-?[\d.]+)\s+(-?[\d.]+)$", line)
+        if not found_line:
+            raise ValueError(f"{path}: cannot read '{line}'")
+        label = found_line.group(1).strip()
+        found[(label, "setup")] = float(found_line.group(3))
+        found[(label, "hold")] = float(found_line.group(4))
+    if not found:
+        raise ValueError(f"{path}: no ports")
+    return found
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", required=True, help="the router's fault report")
     parser.add_argument("--timing", required=True, help="timing summary of the routed stage")
+    parser.add_argument("--ports", required=True, help="port slack at the ECO's budgets")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
 
@@ -63,6 +85,10 @@ def main():
         item = f"routed_{'wns' if kind == 'setup' else 'hold'}_{clock}"
         listed = item in pending
         check(slack >= 0 or listed, f"{clock} {kind} slack {slack:.1f} ps" + (f" (listed as {item})" if slack < 0 and listed else ""))
+    for (ports, kind), slack in sorted(port_slacks(args.ports).items()):
+        listed = "eco_port_slack" in pending
+        check(slack >= 0 or listed, f"{ports} {kind} slack at the ECO budget {slack:.1f} ps"
+              + (" (listed as eco_port_slack)" if slack < 0 and listed else ""))
     return 1 if failures else 0
 
 
