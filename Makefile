@@ -122,7 +122,7 @@ $(STAMPS)/grt_reports.sha256: $(GRT_DB) FORCE
 $(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/fences.tcl $(RCX_RULES) $(LAYOUT_LIBS),\
 	  "$(FILL_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SKEW) $(LAYOUT_EFFORT)" \
-	  "$(ECO_HOLD_BUFFER) $(ECO_HOLD_STEP)")
+	  "$(ECO_HOLD_BUFFER) $(ECO_HOLD_STEP) $(ECO_CLOCK_OFFSET) $(ECO_CLOCK_REACH)")
 
 $(STAMPS)/final_reports.sha256: $(FINAL_DB) FORCE
 	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")

@@ -4,9 +4,7 @@ source flow/fences.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # CLOCK TREES
-# Clock wires are priced by the extraction rules, as every other wire. Priced
-# on M5 alone, the tree was balanced at 430 ps and came out of extraction at
-# 180 to 350 ps.
+# Clock wires are priced by the extraction rules, as every other wire.
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
   -max_slew $::env(CTS_MAX_SLEW)
 

@@ -85,6 +85,10 @@ ROUTING_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 # that the routed clock trees are evened out to.
 ECO_HOLD_MARGIN := 3
 ECO_MAX_SKEW := 25
+# Port registers further than this from their clock's mean arrival, in ps,
+# move to a leaf within the reach, in um, whose registers arrive nearer it.
+ECO_CLOCK_OFFSET := 20
+ECO_CLOCK_REACH := 40
 # Hold misses left on extracted wires get buffers of about this delay, in ps.
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
 ECO_HOLD_STEP := 12
