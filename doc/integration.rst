@@ -51,12 +51,10 @@ Clocks
 their rising edges aligned, as two outputs of one clock generator. Inside the
 block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
 layout) so that its registers see it with about the same mean latency as
-``clk``'s. On the estimates of the clock tree stage both means were 350 ps at
-the slow corner. Extracted, the ``clk`` tree is faster (a mean of about 215 ps)
-than the ``axi_clk`` tree, and the registers by the west and south-east pins
-arrive up to 65 ps after ``clk``'s mean; the port budgets below count from
-the mean, so a top level that times the block flat sees those registers
-late.
+``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
+register and macro clock pins in 346 to 371 ps (mean 356 ps) and ``axi_clk``
+its 150 registers in 350 to 359 ps (mean 353 ps). The registers on port paths
+lie within 10 ps of their clock's mean.
 
 Port timing
 -----------

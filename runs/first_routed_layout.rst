@@ -32,16 +32,28 @@ Routing
 - Global route has 2 to 9 gcell edges over the adjusted capacity, each with
   free tracks, so no real overflow. Detailed routing took 80 s.
 
-Estimates against extraction
-----------------------------
+Estimates and extraction
+------------------------
 
-The first routed layout balanced its trees on clock wires priced on M5.
-Extracted, the ``clk`` tree arrived at 180 to 350 ps instead of 430 ps, the
-registers by the west pins 60 to 90 ps after the mean, and hold failed at the
-ports. Giving the layout tool the extraction rules for its estimates, and
-dropping the M5 pricing of clock wires, brought the estimates nearer, and
-placement came out better too. The skew that extraction shows is still evened
-out in the ECO stage on the routed database.
+Two changes of the estimates were judged at placement and after routing:
+
+- Giving the layout tool the extraction rules for its estimates took placed
+  clk timing from -63.9 to -22.8 ps (TNS from -77.8 ns to -0.14 ns).
+- Dropping the M5 pricing of clock wires, which the extraction rules now
+  cover, took the tree's estimated insertion from 425 to 356 ps.
+
+Our own routed reports first ran ``extract_parasitics`` and timed at once.
+The layout tool takes extracted wires into timing only through a SPEF that is
+written and read back (its message LPN-0014, which we read late), so those
+reports timed the routed layout with no wires at all. They showed the
+``clk`` tree at 180 to 350 ps, port registers up to 65 ps after the mean
+arrival, and hold misses at the ports of up to -98 ps, and the ECO stage
+briefly answered them with 63 hold buffers. None of that was real: timed on
+the extracted wires, the same trees arrive within 25 ps of each other and no
+port path misses hold. The reports and the ECO stage now write the SPEF and
+read it back, and the constraints after it, as sign-off does. The figures of
+the three routed runs in the table below come from the wire-less reports and
+are kept only as the record of that error.
 
 .. list-table::
    :header-rows: 1
@@ -49,8 +61,8 @@ out in the ECO stage on the routed database.
    * - Run
      - placed clk WNS
      - clk tree latency (estimate)
-     - routed setup clk / axi_clk
-     - routed hold clk / axi_clk
+     - routed setup clk / axi_clk (no wires)
+     - routed hold clk / axi_clk (no wires)
    * - clock wires on M5
      - -63.9 ps
      - 426 to 450 ps
@@ -67,36 +79,33 @@ out in the ECO stage on the routed database.
      - +17.0 / +276.8 ps
      - -52.4 / -28.9 ps
 
-The routed figures of these three runs were read with the port delays of
-the placed estimates, before the report read the constraints again after
-extraction, so their hold misses at the ports are overstated.
-
 ECO on the routed database
 --------------------------
 
-A first ECO script repaired on extracted wires with the OpenROAD commands of
-an incremental route, and saw none of the hold misses: its parasitics were
-estimates again once the incremental route began. The ECO stage now calls the
-layout tool's own routed repair from the tools folder, after evening out the
-routed clock trees to 25 ps of skew and reading the constraints again.
-
-The ECO's own repair judged the layout on a quicker extraction and with the
-port delays it had read before, and left 30 ends failing hold at the ports
-(sym_out_ready and rst_n on ``clk``, the AXI write data and a scan input on
-``axi_clk``) when timed as sign-off times them. So the ECO stage ends with a
-session of its own that extracts afresh, reads the constraints after the
-extraction, and puts delay buffers before every data or scan input that still
-misses hold: 63 buffers before 34 ends in the first round, none in the second.
+A first ECO script repaired with the OpenROAD commands of an incremental
+route and saw different slack from our reports. The ECO stage now calls the
+layout tool's own routed repair from the tools folder, which evens out the
+routed clock trees (clk skew from 41.5 to 36.7 ps by its count, over all ways
+and derates) and repairs on its own extraction in rounds (setup from -12.1 to
++0.4 ps, hold +16.3 ps). A second session then times the layout as sign-off
+does, moves any port register more than 20 ps from its clock's mean to a
+nearby leaf, and buffers any end that still misses hold; on the final layout
+it found neither.
 
 Final layout
 ------------
 
-``make final`` on the RTL of ``9c1da34`` with the flow of ``d2f0d49``, timed
-at the slow corner on extracted wires (``build/reports/final_timing.txt``)::
+``make final`` on the RTL of ``9c1da34`` with the flow of this record's
+commit, timed at the slow corner on extracted wires read back from SPEF
+(``build/reports/final_timing.txt`` and ``final_clocks.txt``)::
 
   clock        WNS ps       TNS ps  failing   hold WNS     hold TNS  failing
-  clk            17.5          0.0        0        8.3          0.0        0
-  axi_clk       221.1          0.0        0        8.4          0.0        0
+  clk             0.1          0.0        0       26.4          0.0        0
+  axi_clk       159.0          0.0        0       16.3          0.0        0
+
+  clock       pins    min ps   mean ps    max ps spread ps port regs    port off ps
+  clk        77193     346.0     356.0     370.7      24.8      1197           +9.9
+  axi_clk      150     350.4     353.2     359.0       8.6       103           -2.8
 
 .. list-table::
    :header-rows: 1
@@ -112,15 +121,16 @@ at the slow corner on extracted wires (``build/reports/final_timing.txt``)::
    * - router faults, antenna faults
      - 0, 0
    * - symbol ports at the ECO budgets, setup in / out
-     - +60.0 / +112.7 ps
+     - +23.6 / +65.7 ps
    * - SLVT share of the final DEF
-     - 20.8% (119,632 of 576,052 cells)
-   * - utilization at the floorplan
-     - 60.94%
+     - 20.8% (119,632 of 575,989 cells)
+   * - ``axi_clk`` delay line
+     - 7 buffers; mean arrival 353.2 ps against ``clk``'s 356.0 ps
    * - wall time, floorplan to final
      - 13 minutes on 8 cores
 
-What these figures do not cover: only the slow corner is timed here, with the
-project's own reports, and the registers by the pins still arrive up to about
-65 ps after the mean clock arrival, which sign-off's clock check allows only
-to 30 ps. The whole sign-off run is recorded in ``whole_signoff_attempt``.
+Only the slow corner is timed here, by the project's own reports. The fast
+corner and the shift mode are left to sign-off's timing group, which was
+started on this layout but not finished in this session (about 20 minutes a
+mode and corner after a 9-minute extraction, at this size). The whole
+sign-off run was not made.

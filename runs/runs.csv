@@ -13,9 +13,9 @@ placement_repair,9c1da34 working tree with SLVT repair,place,-109.1,-78126.5,-9.
 placement_repair,9c1da34 working tree with bus wires held and high effort,place,-64.6,-149287.7,-9.6,,,89158
 placement_repair,9c1da34 working tree with bus wires held,place,-63.9,-77775.2,-9.6,,,89035
 first_routed_layout,9c1da34 inner west column 32.67 um from the outer,route,,,,0,995,
-first_routed_layout,9c1da34 clock wires priced on M5,route,31.4,0.0,-97.6,0,0,
+first_routed_layout,9c1da34 clock wires priced on M5 (timed without wires),route,31.4,0.0,-97.6,0,0,
 first_routed_layout,9c1da34 with extraction rules in the estimates,place,-22.8,-140.6,-9.9,,,88845
-first_routed_layout,9c1da34 with extraction rules in the estimates,route,25.3,0.0,-39.1,0,0,
-first_routed_layout,9c1da34 with d2f0d49 flow,cts,-8.1,-10.2,7.7,,,89988
-first_routed_layout,9c1da34 with d2f0d49 flow,grt,-1.0,-1.0,13.9,0,,
-first_routed_layout,9c1da34 with d2f0d49 flow,final,17.5,0.0,8.3,0,0,
+first_routed_layout,9c1da34 with extraction rules in the estimates (timed without wires),route,25.3,0.0,-39.1,0,0,
+first_routed_layout,9c1da34 with the final flow,cts,-8.1,-10.2,7.7,,,89988
+first_routed_layout,9c1da34 with the final flow,grt,-1.0,-1.0,13.9,0,,
+first_routed_layout,9c1da34 with the final flow (extracted wires from SPEF),final,0.1,0.0,16.3,0,0,
