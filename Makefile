@@ -32,7 +32,7 @@ $(shell mkdir -p "$$(readlink -m $(BUILD))")
 .PHONY: synth floorplan pdn place cts grt route final gds netlist reports check-route check-route-selftest \
         power-sources check-power-sources picture layout-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
-        ci model signoff-function early
+        ci model signoff-function early signoff
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -285,6 +285,16 @@ early:
 	@test -f $(PLACE_DEF) || { echo "no placed DEF: run make place first"; exit 1; }
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/early
 
+# The whole sign-off of the final layout, after the flow to GDS and the
+# project's own checks. At full size it needs more than this machine gives
+# one level (see the README).
+signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
+	$(MAKE) -s check-floorplan CHECK_DEF=$(FINAL_DEF)
+	$(MAKE) -s check-route
+	$(MAKE) -s scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
+	$(MAKE) -s four-state
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole
+
 # CONTINUOUS INTEGRATION
 ci:
 	scripts/ci.sh
@@ -293,6 +303,7 @@ tool-versions:
 	@$(TOOL_VERSIONS)
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(STAMPS) $(REPORT_DIR)
+	rm -rf $(BUILD)/synth $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/cts $(BUILD)/grt \
+	  $(BUILD)/route $(BUILD)/final $(STAMPS) $(REPORT_DIR)
 
 FORCE:
