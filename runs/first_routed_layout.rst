@@ -44,7 +44,7 @@ Two changes of the estimates were judged at placement and after routing:
 
 Our own routed reports first ran ``extract_parasitics`` and timed at once.
 The layout tool takes extracted wires into timing only through a SPEF that is
-written and read back (its message LPN-0014, which we read late), so those
+written and read back, which its log says and which we read late, so those
 reports timed the routed layout with no wires at all. They showed the
 ``clk`` tree at 180 to 350 ps, port registers up to 65 ps after the mean
 arrival, and hold misses at the ports of up to -98 ps, and the ECO stage
