@@ -134,3 +134,14 @@ corner and the shift mode are left to sign-off's timing group, which was
 started on this layout but not finished in this session (about 20 minutes a
 mode and corner after a 9-minute extraction, at this size). The whole
 sign-off run was not made.
+
+Sign-off's layout group was run on the final layout of the wire-less hold step
+(with its 63 hold buffers), ``--only placement,macros,grid,routing,antenna``
+on 2 cores::
+
+  N/A   antenna      the kit has no antenna rules
+  PASS  placement    4 of 4 items passed, 443 s
+  PASS  grid         7 of 7 items passed, 1301 s
+
+Its macros and routing checks had not finished after 55 minutes and were
+stopped, to keep memory for a CI run beside them.
