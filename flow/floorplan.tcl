@@ -44,8 +44,23 @@ set core_height [snap [expr {$die_height - 2 * $margin}] $row_height up]
 set die_height [expr {$core_height + 2 * $margin}]
 set core_width [snap [expr {$ratio * $die_height - 2 * $margin}] $site_width]
 set die_width [expr {$core_width + 2 * $margin}]
-puts [format "outline: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
-  $cell_area $macro_area $die_width $die_height $core_width $core_height]
+puts [format "outline for %s%%: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
+  $::env(CORE_UTILIZATION) $cell_area $macro_area $die_width $die_height $core_width $core_height]
+
+# The outline was fixed at RTL freeze. A netlist that no longer fits it at the
+# target utilization stops here, so the outline is never widened unnoticed.
+if {$::env(CORE_WIDTH) ne ""} {
+  set core_width $::env(CORE_WIDTH)
+  set core_height $::env(CORE_HEIGHT)
+  set die_width [expr {$core_width + 2 * $margin}]
+  set die_height [expr {$core_height + 2 * $margin}]
+  set utilization [expr {($cell_area + $macro_area) * 100.0 / ($core_width * $core_height)}]
+  puts [format "frozen outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
+    $die_width $die_height $core_width $core_height $utilization]
+  if {$utilization > $::env(CORE_UTILIZATION)} {
+    error "the netlist needs [format %.2f $utilization]% of the frozen core"
+  }
+}
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

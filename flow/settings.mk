@@ -42,6 +42,9 @@ SYNTH_KEEP_MODULES := dpd_engine dpd_response dpd_primer dpd_loader dpd_drain dp
 CORE_UTILIZATION := 61
 ASPECT_RATIO := 1.4
 CORE_MARGIN := 1.08
+# Outline frozen with the RTL at commit 9c1da34, as sized for 61% from its netlist
+CORE_WIDTH := 448.038
+CORE_HEIGHT := 319.41
 MACRO_HALO := 1.0
 SRAM_CHANNEL := 18
 ECO_KEEPOUT_DEPTH := 12
