@@ -120,12 +120,12 @@ $(STAMPS)/grt_reports.sha256: $(GRT_DB) FORCE
 	$(call stamp,$@,$(GRT_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
 
 $(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_hold.tcl flow/fences.tcl $(RCX_RULES) $(LAYOUT_LIBS),\
+	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/fill.tcl flow/fences.tcl $(SHIFT_SDC_FILE) $(RCX_RULES) $(LAYOUT_LIBS) $(FAST_LIB_FILES),\
 	  "$(FILL_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SKEW) $(LAYOUT_EFFORT)" \
 	  "$(ECO_HOLD_BUFFER) $(ECO_HOLD_STEP) $(ECO_CLOCK_OFFSET) $(ECO_CLOCK_REACH)")
 
 $(STAMPS)/final_reports.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
+	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES) $(FAST_LIB_FILES),"")
 
 $(STAMPS)/route_reports.sha256: $(ROUTE_DB) FORCE
 	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
@@ -160,12 +160,22 @@ $(REPORT_DIR)/grt_timing.txt: $(STAMPS)/grt_reports.sha256
 $(FINAL_DB) $(FINAL_DEF) &: $(STAMPS)/final.sha256
 	@mkdir -p $(@D) $(REPORT_DIR)
 	INPUT_DB=$(ROUTE_DB) OUTPUT_DB=$(@D)/eco.odb $(RUN_LAYOUT) flow/eco.tcl > $(@D)/eco.log 2>&1 || { tail -20 $(@D)/eco.log; exit 1; }
-	INPUT_DB=$(@D)/eco.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 \
+	INPUT_DB=$(@D)/eco.odb OUTPUT_DB=$(@D)/eco_clock.odb $(RUN_LAYOUT) flow/eco_clock.tcl > $(@D)/eco_clock.log 2>&1 \
+	  || { tail -20 $(@D)/eco_clock.log; exit 1; }
+	INPUT_DB=$(@D)/eco_clock.odb OUTPUT_DB=$(@D)/eco_hold.odb $(RUN_LAYOUT) flow/eco_hold.tcl > $(@D)/eco_hold.log 2>&1 \
 	  || { tail -20 $(@D)/eco_hold.log; exit 1; }
+	SDC_FILE=$(SHIFT_SDC_FILE) INPUT_DB=$(@D)/eco_hold.odb OUTPUT_DB=$(@D)/eco_shift.odb $(RUN_LAYOUT) flow/eco_hold.tcl \
+	  > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; exit 1; }
+	INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/fill.tcl > $(@D)/fill.log 2>&1 \
+	  || { tail -20 $(@D)/fill.log; exit 1; }
 
 $(REPORT_DIR)/final_timing.txt: $(STAMPS)/final_reports.sha256
 	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_timing.log 2>&1
 	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/final/report_ports.log 2>&1
+	STAGE=final_corners FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl \
+	  > $(BUILD)/final/report_corners.log 2>&1
+	STAGE=final_shift SDC_FILE=$(SHIFT_SDC_FILE) FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) \
+	  $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_shift.log 2>&1
 
 # GDS
 # The final DEF streamed with the cells' layouts. The SRAMs have no layout
@@ -222,9 +232,11 @@ check-floorplan: $(CHECK_DEF) $(FLOORPLAN_DEF)
 	python3 scripts/check_floorplan.py --def $(CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --settings flow/settings.mk
 
-# The final layout's router faults and slack, against signoff/pending
+# The final layout's router faults and slack at both corners, against
+# signoff/pending
 check-route: $(FINAL_DEF) $(REPORT_DIR)/final_timing.txt
-	python3 scripts/check_route.py --drc $(REPORT_DIR)/final_drc.rpt --timing $(REPORT_DIR)/final_timing.txt \
+	python3 scripts/check_route.py --drc $(REPORT_DIR)/final_drc.rpt --timing $(REPORT_DIR)/final_corners_timing.txt \
+	  $(REPORT_DIR)/final_shift_timing.txt \
 	  --ports $(REPORT_DIR)/final_ports_eco.txt --pending signoff/pending
 
 # A fault, a setup miss, a hold miss and a port miss at the ECO budget that

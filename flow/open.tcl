@@ -1,6 +1,28 @@
 # LIBRARIES
-foreach lib $::env(SLOW_LIB_FILES) {
-  read_liberty $lib
+# Stages repair at the slow corner. The last hold repair and its report load
+# the fast corner beside it, and each corner then reads the SPEF for itself.
+if {[info exists ::env(FAST_CORNER)]} {
+  define_corners slow fast
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib $::env(FAST_LIB_FILES) {
+    read_liberty -corner fast $lib
+  }
+} else {
+  foreach lib $::env(SLOW_LIB_FILES) {
+    read_liberty $lib
+  }
+}
+
+# Extracted wires reach the timer only through a SPEF that is read back.
+proc read_extracted {spef} {
+  if {[info exists ::env(FAST_CORNER)]} {
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+  } else {
+    read_spef $spef
+  }
 }
 
 # DESIGN

@@ -17,7 +17,7 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
   set spef [file rootname $::env(INPUT_DB)].spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_extracted $spef
   read_sdc $::env(SDC_FILE)
 } elseif {[info exists ::env(PARASITICS)]} {
   estimate_parasitics -$::env(PARASITICS)

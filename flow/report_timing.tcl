@@ -14,7 +14,7 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
   set spef [file rootname $::env(INPUT_DB)].spef
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $spef
-  read_spef $spef
+  read_extracted $spef
   read_sdc $::env(SDC_FILE)
 } elseif {[info exists ::env(PARASITICS)]} {
   estimate_parasitics -$::env(PARASITICS)
@@ -37,11 +37,16 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_d
 # that the constraints time against it.
 set summary [open $report_dir/${stage}_timing.txt w]
 puts $summary [format "%-8s %10s %12s %8s %10s %12s %8s" clock "WNS ps" "TNS ps" failing "hold WNS" "hold TNS" failing]
-foreach clock {clk axi_clk} {
+# The scan clock of the shift mode takes every output.
+set clock_names {}
+foreach clock_object [all_clocks] {
+  lappend clock_names [get_name $clock_object]
+}
+foreach clock $clock_names {
   set endpoints [all_registers -clock $clock -data_pins]
   foreach port [all_outputs] {
     set on_axi [string match s_axil_* [get_full_name $port]]
-    if {$on_axi == ($clock eq "axi_clk")} {
+    if {$clock eq "axi_clk" ? $on_axi : ($clock eq "clk" ? !$on_axi : 1)} {
       lappend endpoints $port
     }
   }
@@ -71,8 +76,9 @@ close $summary
 # CLOCK ARRIVALS
 # Insertion delay and spread per clock over every register and macro clock
 # pin, each pin at the middle of its early and late arrival, and the port
-# registers' distance from the mean, which the port budgets count from.
-if {[info exists ::env(CLOCKS_PROPAGATED)]} {
+# registers' distance from the mean, which the port budgets count from. With
+# two corners loaded the arrivals would mix them, so this is left out there.
+if {[info exists ::env(CLOCKS_PROPAGATED)] && ![info exists ::env(FAST_CORNER)]} {
   set data_inputs [get_ports -filter "direction == input" {sym_* dac_bus_in* s_axil_* rst_n axi_rst_n scan_in*}]
   set port_sinks [concat \
     [get_fanout -from $data_inputs -endpoints_only] \
@@ -84,7 +90,7 @@ if {[info exists ::env(CLOCKS_PROPAGATED)]} {
   set clocks_report [open $report_dir/${stage}_clocks.txt w]
   puts $clocks_report [format "%-8s %7s %9s %9s %9s %9s %9s %14s" clock pins "min ps" "mean ps" "max ps" \
     "spread ps" "port regs" "port off ps"]
-  foreach clock {clk axi_clk} {
+  foreach clock $clock_names {
     set arrivals {}
     set port_arrivals {}
     foreach pin [all_registers -clock $clock -clock_pins] {

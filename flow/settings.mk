@@ -3,6 +3,7 @@ DESIGN_NAME := muleta_dpd
 PARAMETERS := ENGINES=4
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
 SDC_FILE := constraints/func.sdc
+SHIFT_SDC_FILE := constraints/shift.sdc
 
 # PLATFORM
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -23,6 +24,8 @@ SC_GDS := $(foreach vt,$(LAYOUT_VT_TAGS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(pa
 # Standard cells come before the SRAMs, so they set the units. The SRAMs have
 # one view only.
 SLOW_LIB_FILES := $(foreach vt,$(LAYOUT_VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
+                  $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+FAST_LIB_FILES := $(foreach vt,$(LAYOUT_VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_FF_nldm_2*.lib*))) \
                   $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 SYNTH_LIB_FILES := $(foreach vt,$(VT_TAGS),$(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*))) \
                    $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
@@ -92,8 +95,9 @@ ECO_MAX_SKEW := 25
 # move to a leaf within the reach, in um, whose registers arrive nearer it.
 ECO_CLOCK_OFFSET := 20
 ECO_CLOCK_REACH := 40
-# Hold misses left on extracted wires get buffers of about this delay, in ps.
+# Hold misses left on extracted wires get buffers of about this delay, in ps
+# at the fast corner, where most of them are.
 ECO_HOLD_BUFFER := BUFx2_ASAP7_75t_R
-ECO_HOLD_STEP := 12
+ECO_HOLD_STEP := 7
 FILL_CELLS := $(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt) DECAPx1_ASAP7_75t_$(vt) \
                 DECAPx2_ASAP7_75t_$(vt) DECAPx4_ASAP7_75t_$(vt) DECAPx6_ASAP7_75t_$(vt) DECAPx10_ASAP7_75t_$(vt))

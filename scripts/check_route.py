@@ -63,7 +63,7 @@ def port_slacks(path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--drc", required=True, help="the router's fault report")
-    parser.add_argument("--timing", required=True, help="timing summary of the routed stage")
+    parser.add_argument("--timing", required=True, nargs="+", help="timing summaries of the routed stage, a mode each")
     parser.add_argument("--ports", required=True, help="port slack at the ECO's budgets")
     parser.add_argument("--pending", required=True)
     args = parser.parse_args()
@@ -79,8 +79,11 @@ def main():
     faults = router_faults(args.drc)
     check(faults == 0 or "routed_drc" in pending,
           f"router faults {faults}" + (" (listed as routed_drc)" if faults and "routed_drc" in pending else ""))
-    worst = slacks(args.timing)
-    check(("clk", "setup") in worst and ("axi_clk", "setup") in worst, "both clocks in the timing summary")
+    worst = {}
+    for path in args.timing:
+        for key, slack in slacks(path).items():
+            worst[key] = min(slack, worst.get(key, slack))
+    check(("clk", "setup") in worst and ("axi_clk", "setup") in worst, "both clocks in the timing summaries")
     for (clock, kind), slack in sorted(worst.items()):
         item = f"routed_{'wns' if kind == 'setup' else 'hold'}_{clock}"
         listed = item in pending

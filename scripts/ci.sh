@@ -51,7 +51,10 @@ taskset -c 8-10 make -s early SIGNOFF_CORES=3 > build/ci/early.log 2>&1 &
 early_pid=$!
 
 step random-start taskset -c 8-10 make -s random-start
-step route make -s cts grt route final CORES=$FLOW_CORES
+# The stages' own timing reports of the tree, global route and route are
+# left out here. The final reports judge the layout at both corners and in
+# both modes.
+step route make -s final CORES=$FLOW_CORES
 # Streaming the GDS takes one core for several minutes, beside the checks.
 taskset -c 8 make -s gds > build/ci/gds.log 2>&1 &
 gds_pid=$!
