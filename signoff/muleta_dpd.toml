@@ -31,6 +31,13 @@ model = ["rtl/macros/fakeram7_128x64.sv"]
 name = "fakeregfile_128x64"
 model = ["rtl/macros/fakeregfile_128x64.sv"]
 
+# UNREAD PORTS
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the registers are 32-bit words, so address bits [1:0] are ignored (Muleta-DPD interface, section Ports)"
+
 # SCAN
 
 [[inserted]]
@@ -38,3 +45,24 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops become scan flops after the floorplan and the chains are stitched after global placement"
+
+# OUTLINE
+# Frozen with the RTL at commit 9c1da34, sized for 61% with width 1.4 times height
+
+[[goal]]
+figure = "die_width_um"
+min = 450.197
+max = 450.199
+
+[[goal]]
+figure = "die_height_um"
+min = 321.569
+max = 321.571
+
+[[goal]]
+figure = "die_area_um2"
+max = 144771
+
+[[goal]]
+figure = "utilisation_pct"
+max = 61
