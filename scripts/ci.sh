@@ -27,8 +27,10 @@ step() {
 }
 
 # CORES
-# The flow and the equivalence proofs take cores 0 to 7, the early sign-off
-# 8 to 10 and the function sign-off 11 to 14, so the runs repeat.
+# The flow and the equivalence proofs take cores 0 to 7 and the function
+# sign-off 11 to 14, so the runs repeat. The early sign-off, the longest
+# part, takes 8 to 14 once the placed DEF exists (24 minutes on 7 cores
+# against 43 on 3).
 FLOW_CORES=0-7
 
 # FUNCTION
@@ -47,7 +49,7 @@ step place make -s place reports CORES=$FLOW_CORES
 step check-floorplan make -s check-floorplan
 step check-power-sources make -s check-power-sources
 
-taskset -c 8-10 make -s early SIGNOFF_CORES=3 > build/ci/early.log 2>&1 &
+taskset -c 8-14 make -s early SIGNOFF_CORES=7 > build/ci/early.log 2>&1 &
 early_pid=$!
 
 step random-start taskset -c 8-10 make -s random-start
