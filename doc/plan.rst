@@ -430,6 +430,12 @@ update every 4.6 cycles, so about 90 multipliers must be busy in every cycle
 (90,000 cells at 16 bits even with perfect sharing). We correct the planned
 size to about 560,000 synthesized cells for four engines, as built.
 
+The engine count may go below its range when a level would not fit the
+machine. One engine would give about 145,000 cells, inside the size limit,
+but one symbol every 55 cycles (27 MBd), a quarter of the carrier rate that
+the chip needs from each block. We keep four engines and list the size as
+open.
+
 That is far more than one sign-off level holds on this machine (about 110,000
 synthesized cells on ASAP7). Hardening the engine as a level of its own, placed
 four times in a top level that holds the loader, drain, FIFOs, register file,
@@ -636,8 +642,32 @@ utilization (cells and macros over the core). The SRAMs take 6,780 um2.
   no pin and no macro, for the ECO.
 - Signals route on M1 to M7. M8 and M9 are left to the top level's power.
 
-The floorplan script derives the sizes from the synthesized netlist, so the
-outline follows the RTL until it is frozen. For commit ``9c1da34``:
+The RTL is frozen at commit ``9c1da34`` (see RTL freeze below), and the
+outline with it. The floorplan script still derives the outline from the
+synthesized netlist, prints it, and then builds the frozen one, which it
+refuses when the netlist would fill more than 61% of its core.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Height
+     - Area
+   * - die
+     - 450.198 um
+     - 321.570 um
+     - 144,770 um2
+   * - core
+     - 448.038 um (8,297 sites)
+     - 319.410 um (1,183 rows)
+     - 143,108 um2
+
+The die is 1.400 times as wide as it is high. The swapped netlist of the
+frozen RTL, 80,434 um2 of cells and 6,782 um2 of SRAM, fills 60.94% of the
+core.
+
+The other sizes of the floorplan are:
 
 .. list-table:: Floorplan sizes
    :header-rows: 1
@@ -645,12 +675,9 @@ outline follows the RTL until it is frozen. For commit ``9c1da34``:
    * - Item
      - Size
      - Reason
-   * - core area
-     - 143,100 um2 (448.0 x 319.4 um)
-     - 80,434 um2 of cells after the scan swap and 6,782 um2 of SRAM at 61%
-   * - die
-     - 450.2 x 321.6 um
-     - core plus 1.08 um a side, width 1.4 times height
+   * - core margin
+     - 1.08 um a side
+     - room for the pins between the core and the die's edge
    * - SRAM columns
      - two a side per engine, 18 um apart in the east; in the west the inner
        column stands a whole number of 2.16 um steps from the outer one
@@ -669,6 +696,16 @@ outline follows the RTL until it is frozen. For commit ``9c1da34``:
    * - west and east pins
      - M6, four tracks apart
      - they cross the SRAM columns above the macros' M4 obstructions
+
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``9c1da34``, with the outline above. From then
+on an RTL change needs a reason from a report, a review finding or a failing
+test, and its commit names that reason. The size miss that sign-off reports
+(see Size) is such a reason. A smaller engine, hardened as a level of its
+own, would be a change after the freeze and would move the outline with it.
 
 
 Power
