@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places ``muleta_dpd``. The figures
-come from the final layout of run ``first_routed_layout`` unless a line says
+come from the final layout of run ``fast_corner_hold`` unless a line says
 otherwise.
 
 Outline and pins
@@ -54,7 +54,12 @@ layout) so that its registers see it with about the same mean latency as
 ``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
 register and macro clock pins in 346 to 371 ps (mean 356 ps) and ``axi_clk``
 its 150 registers in 350 to 359 ps (mean 353 ps). The registers on port paths
-lie within 10 ps of their clock's mean.
+lie within 11 ps of their clock's mean.
+
+Hold is repaired in the block with 3 ps of margin at the slow and the fast
+corner, in the functional and the shift mode. A top level that times the
+block flat should expect hold inside it to read a few ps worse than the
+block's own reports.
 
 Port timing
 -----------
