@@ -29,7 +29,7 @@ PICTURE := doc/images/placement.png
 # build may be a link into /var/cache, whose folder a new machine lacks.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: synth floorplan pdn place cts grt route final gds netlist reports check-route check-route-selftest \
+.PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest \
         power-sources check-power-sources picture layout-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
         ci model signoff-function early signoff
@@ -184,6 +184,23 @@ $(GDS): $(FINAL_DEF) flow/gds.py
 	python3 flow/gds.py --def $(FINAL_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) --empty $(MACROS) \
 	  --output $@ > $(BUILD)/final/gds.log 2>&1 || { tail -5 $(BUILD)/final/gds.log; exit 1; }
+
+# HAND-OFF VIEWS
+# Liberty at each corner, each written in a session of its own, and the LEF
+# abstract, the constraints as read and the SPEF of the final layout. With
+# the GDS and the final netlist they are the block's hand-off.
+VIEW_DIR := $(BUILD)/views
+views: $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
+
+$(STAMPS)/views.sha256: $(FINAL_DB) FORCE
+	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) flow/views.tcl $(RCX_RULES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),"")
+
+$(VIEW_DIR)/$(DESIGN_NAME)_fast.lib: $(STAMPS)/views.sha256
+	@mkdir -p $(VIEW_DIR)
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL_DB) \
+	  $(RUN_LAYOUT) flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 || { tail -20 $(VIEW_DIR)/slow.log; exit 1; }
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL_DB) \
+	  $(RUN_LAYOUT) flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 || { tail -20 $(VIEW_DIR)/fast.log; exit 1; }
 
 # POWER SOURCES
 # The top level's M8 straps land on the block's M7 stripes. Their pitch and

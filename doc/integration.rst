@@ -81,9 +81,14 @@ operation. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``: 15
 on ``clk`` and one of 150 flops on ``axi_clk``, shifted at up to 100 MHz with
 both clock ports carrying the scan clock.
 
-Not delivered yet
------------------
+Views and what is not delivered yet
+-----------------------------------
 
-- No abstract (LEF) or timing view (Liberty) of the block is written yet.
+- ``make views`` writes the LEF abstract, Liberty at the slow and the fast
+  corner (each from a session with only that corner loaded, and without the
+  driving cell on the inputs), the constraints as read and the SPEF into
+  ``build/views/``. The Liberty gives clock-to-output arcs with the clock
+  tree inside (``sym_out_valid``: 489 ps slow, 294 ps fast at the smallest
+  load). These views have not been used at a top level yet.
 - The whole sign-off run has not been made on this layout; see the README's
   status table for what was run.

@@ -1,0 +1,47 @@
+set ::clock_tree_built 1
+
+# One corner a session: with two loaded, the fast view would take the slow
+# corner's clock-to-output and hide hold misses at the top level.
+foreach lib $::env(VIEW_LIB_FILES) {
+  read_liberty $lib
+}
+read_db $::env(INPUT_DB)
+set corner $::env(VIEW_CORNER)
+set view_dir $::env(VIEW_DIR)
+
+# PARASITICS
+# The slow session extracts, and the fast one reads the same SPEF.
+set spef $view_dir/$::env(DESIGN_NAME).spef
+if {$corner eq "slow"} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+}
+read_spef $spef
+
+# CONSTRAINTS
+# The functional constraints are read without their set_driving_cell line,
+# which the model would otherwise count into every input arc.
+set source [open $::env(SDC_FILE)]
+set lines [split [read $source] "\n"]
+close $source
+set view_sdc [open $view_dir/view_constraints.sdc w]
+set dropped 0
+foreach line $lines {
+  if {[string match "set_driving_cell *" $line]} {
+    incr dropped
+    continue
+  }
+  puts $view_sdc $line
+}
+close $view_sdc
+if {$dropped != 1} {
+  error "views: expected one set_driving_cell line in $::env(SDC_FILE), found $dropped"
+}
+read_sdc $view_dir/view_constraints.sdc
+
+# VIEWS
+write_timing_model -library_name $::env(DESIGN_NAME)_$corner $view_dir/$::env(DESIGN_NAME)_$corner.lib
+if {$corner eq "slow"} {
+  write_sdc -no_timestamp $view_dir/$::env(DESIGN_NAME).sdc
+  write_abstract_lef -bloat_occupied_layers $view_dir/$::env(DESIGN_NAME).lef
+}
