@@ -1,6 +1,8 @@
 include = ["signoff/muleta_dpd.limits.toml", "signoff/muleta_dpd.power.toml"]
 design = "design.json"
 patience = 3
+# axi_clk is clk divided by 2 outside the block, with rising edges aligned
+related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/muleta_dpd.v"
