@@ -90,5 +90,8 @@ Views and what is not delivered yet
   ``build/views/``. The Liberty gives clock-to-output arcs with the clock
   tree inside (``sym_out_valid``: 489 ps slow, 294 ps fast at the smallest
   load). These views have not been used at a top level yet.
-- The whole sign-off run has not been made on this layout; see the README's
-  status table for what was run.
+- The block is not signed off. The whole sign-off run on this layout was
+  stopped unfinished, and the record ``first_whole_signoff`` lists each
+  check's verdict. Slew on ``scan_en`` and a few repair buffers exceeds
+  Liberty's 320 ps, and shift-mode timing, power and static IR drop are not
+  measured by the sign-off.

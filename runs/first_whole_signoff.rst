@@ -63,10 +63,12 @@ Results
        pins, the worst a repair buffer's input at 544 ps
      - ``--only timing``
    * - timing, shift mode
-     - see below
+     - not measured: the group run was stopped after the functional mode's
+       SS session to leave the machine to CI
      - ``--only timing``
    * - routing, macros, outline goals
-     - see below
+     - not measured: stopped in the routing check's tiles, for the same
+       reason
      - ``--only routing,macros,goals``
    * - power, IR drop
      - not run
