@@ -7,7 +7,7 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
 set spef [file rootname $::env(OUTPUT_DB)].spef
 
-# HOLD AT BOTH CORNERS
+# LIMITS AND HOLD AT BOTH CORNERS
 # Hold is judged at the slow and the fast corner at once, in one mode a run,
 # on wires extracted afresh. The fast corner misses most, at SRAM inputs and
 # input ports, where the earlier repair at the slow corner alone left a few
@@ -19,6 +19,12 @@ for {set round 1} {$round <= 3} {incr round} {
   write_spef $spef
   read_extracted $spef
   read_sdc $::env(SDC_FILE)
+  # Slew and capacitance at both corners on the routed wires, scan_en's
+  # included, before the hold buffers.
+  set cells_before [llength [get_cells *]]
+  repair_design_test_free
+  set repaired [expr {[llength [get_cells *]] - $cells_before}]
+  puts "limits at both corners, round $round: $repaired cells added"
   set inserted 0
   set ends 0
   foreach pin [concat [all_registers -data_pins] [all_outputs]] {
@@ -28,13 +34,21 @@ for {set round 1} {$round <= 3} {incr round} {
     }
     incr ends
     set count [expr {int(ceil(($::env(ECO_HOLD_MARGIN) - $slack) / $step))}]
+    # A scan input can hang on a held bus wire (fences.tcl). The buffer takes
+    # only that load off the wire, so the hold is lifted for the insertion.
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set held [$net isDoNotTouch]
+    $net setDoNotTouch 0
     for {set i 0} {$i < $count} {incr i} {
       insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name hold_eco -net_name hold_eco
       incr inserted
     }
+    $net setDoNotTouch $held
   }
   puts "hold at both corners, round $round: $inserted buffers before $ends ends"
-  if {$ends == 0} {
+  # Repair may also resize cells, which the count misses, so the first round
+  # always routes again.
+  if {$ends == 0 && $repaired == 0 && $round > 1} {
     break
   }
   global_route -start_incremental

@@ -45,6 +45,18 @@ if {![info exists ::env(SDC_AFTER_EXTRACTION)]} {
 source $::env(SETRC_FILE)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# ELECTRICAL REPAIR WITH THE TEST ENABLE FREE
+# The functional mode holds scan_en at 0 and the shift mode at no value, but
+# slew and capacitance limits hold in every mode. A net held by case analysis
+# gets no slew in the timer, so repair would leave scan_en's long wires alone
+# (sign-off found 110 of its pins over 320 ps). Repair therefore runs with the
+# case analysis on scan_en taken off, and the constraints are read again.
+proc repair_design_test_free {args} {
+  unset_case_analysis [get_ports scan_en]
+  repair_design {*}$args
+  read_sdc $::env(SDC_FILE)
+}
+
 # Settings that belong to one layout tool come from its own hook.
 if {[info exists ::env(LAYOUT_HOOK)]} {
   source $::env(LAYOUT_HOOK)

@@ -10,9 +10,10 @@ source flow/scan_stitch.tcl
 
 # REPAIR AND LEGALISATION
 # The scan enable and the configuration words reach thousands of pins, so
-# buffer trees go in before the cells are legalised.
+# buffer trees go in before the cells are legalised. scan_en gets its own
+# tree here, with its case analysis released (open.tcl).
 estimate_parasitics -placement
-repair_design
+repair_design_test_free
 source flow/fences.tcl
 hold_bus_wires {^u_bus_stages\W+bus_out}
 

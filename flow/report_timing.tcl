@@ -30,7 +30,10 @@ report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fan
   > $report_dir/${stage}_setup_paths.txt
 report_checks -path_delay min -group_path_count 20 -fields {slew capacitance fanout} -digits 1 \
   > $report_dir/${stage}_hold_paths.txt
+# Limits hold in every mode, so scan_en's net is judged released here too.
+unset_case_analysis [get_ports scan_en]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/${stage}_limits.txt
+read_sdc $::env(SDC_FILE)
 
 # SLACK BY CLOCK
 # Endpoints are the data pins of each clock's registers and the outputs
