@@ -55,7 +55,7 @@ define stamp
 	 if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
 
-LAYOUT_OPEN := flow/open.tcl $(LAYOUT_HOOK)
+LAYOUT_OPEN := flow/open.tcl flow/eco_budgets.tcl $(LAYOUT_HOOK)
 LAYOUT_LIBS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
 
 $(STAMPS)/synth.sha256: FORCE

@@ -1,3 +1,4 @@
+source flow/eco_budgets.tcl
 source flow/open.tcl
 source flow/fences.tcl
 

@@ -1,4 +1,5 @@
 set ::clock_tree_built 1
+source flow/eco_budgets.tcl
 source flow/open.tcl
 source flow/fences.tcl
 set_propagated_clock [all_clocks]

@@ -1,3 +1,4 @@
+source flow/eco_budgets.tcl
 source flow/open.tcl
 
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

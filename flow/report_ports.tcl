@@ -1,6 +1,5 @@
-# Symbol ports at the ECO budgets, 320 ps in and 347 ps out, on the same layout.
-set ::sym_in_delay 320
-set ::sym_out_delay 347
+# Symbol ports at the ECO budgets, on the same layout.
+source flow/eco_budgets.tcl
 # After the tree, clocks are propagated and the port delays follow its mean.
 if {[info exists ::env(CLOCKS_PROPAGATED)]} {
   set ::clock_tree_built 1
