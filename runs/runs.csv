@@ -21,3 +21,4 @@ first_routed_layout,9c1da34 with the final flow,grt,-1.0,-1.0,13.9,0,,
 first_routed_layout,9c1da34 with the final flow (extracted wires from SPEF),final,0.1,0.0,16.3,0,0,
 fast_corner_hold,0e00c91 on RTL 9c1da34 (both corners),final,0.1,0.0,3.0,0,0,90087
 first_whole_signoff,0e00c91 final layout timed by sign-off (SS setup; hold worst of FF SS TT),final,3.1,0.0,10.0,,0,90087
+scan_enable_tree,d3ced21 on RTL 9c1da34 (SS setup; hold at both corners),final,1.7,0.0,3.0,0,0,90090
