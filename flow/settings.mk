@@ -88,8 +88,11 @@ HOLD_MARGIN := 5
 ROUTING_LAYER_ADJUSTMENTS := M2 0.5 M3 0.3 M4 0.2 M5 0.2 M6 0.1 M7 0.1
 # Each threshold voltage needs fill of its own implant beside its cells.
 # Hold slack, in ps, that the ECO on extracted wires aims for, and the skew
-# that the routed clock trees are evened out to.
-ECO_HOLD_MARGIN := 3
+# that the routed clock trees are evened out to. Sign-off, one corner a
+# session on its own extraction, read FF hold 6 ps worse than the flow's
+# two-corner session on the crossing from axi_clk into clk (run
+# group_signoff: -3.0 ps where the flow gave +3.0 ps), so the ECO aims at 10.
+ECO_HOLD_MARGIN := 10
 ECO_MAX_SKEW := 25
 # Port registers further than this from their clock's mean arrival, in ps,
 # move to a leaf within the reach, in um, whose registers arrive nearer it.
