@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places ``muleta_dpd``. The figures
-come from the final layout of run ``fast_corner_hold`` unless a line says
+come from the final layout of run ``hold_margin_10`` unless a line says
 otherwise.
 
 Outline and pins
@@ -42,7 +42,10 @@ net, in ``signoff/muleta_dpd.power.toml``, which ``make power-sources``
 writes from the layout). A top level with another strap pitch must rerun the
 block's drop analysis with its own points. The block holds the whole static
 drop budget of 2% per rail from these points; the top level's mesh is
-budgeted separately.
+budgeted separately. It does not hold it yet: on the layout of run
+``scan_enable_tree`` sign-off's static analysis at SS gave 6.31% on VDD and
+6.59% on VSS at the SRAMs, which draw 250.8 mW of the block's 491.5 mW on
+the workload (run ``group_signoff``); the worst standard cell sees 2.52%.
 
 Clocks
 ------
@@ -52,12 +55,13 @@ their rising edges aligned, as two outputs of one clock generator. Inside the
 block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
 layout) so that its registers see it with about the same mean latency as
 ``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
-register and macro clock pins in 346 to 371 ps (mean 356 ps) and ``axi_clk``
-its 150 registers in 350 to 359 ps (mean 353 ps). The registers on port paths
+register and macro clock pins in 369 to 391 ps (mean 379 ps) and ``axi_clk``
+its 150 registers in 395 to 398 ps (mean 396 ps). The registers on port paths
 lie within 11 ps of their clock's mean.
 
-Hold is repaired in the block with 3 ps of margin at the slow and the fast
-corner, in the functional and the shift mode. A top level that times the
+Hold is repaired in the block with 10 ps of margin at the slow and the fast
+corner, in the functional and the shift mode (sign-off read FF hold 6 ps
+worse than the flow on one crossing before the margin was raised). A top level that times the
 block flat should expect hold inside it to read a few ps worse than the
 block's own reports.
 
@@ -68,8 +72,9 @@ Every port budget counts from the mean clock arrival at the block's
 registers, as the constraints in ``constraints/func.sdc`` give it: 267 ps in
 and out on the symbol ports, 300 ps on the bus, 667 ps on the AXI ports
 against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. The symbol
-ports are to move to 320 ps in and 347 ps out for the planned ECO; the layout
-reports the slack at those budgets beside the functional ones.
+ports are to move to 320 ps in and 347 ps out for the planned ECO. The
+layout's timing repair aims at those budgets, and its reports give the slack
+at them beside the functional ones (+10.7 ps in, +73.5 ps out).
 
 Resets and test
 ---------------
@@ -77,7 +82,9 @@ Resets and test
 Both resets are synchronous and active low. The interface document's reset
 table gives each output's behaviour; at power-up the outputs are undefined
 until the first reset has acted. ``scan_en`` must be held low in functional
-operation. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``: 15
+operation. It has a buffer tree of its own inside the block, repaired for
+Liberty's slew and capacitance limits with the net switching, so the top level
+drives only the port. The 16 scan chains run from ``scan_in[i]`` to ``scan_out[i]``: 15
 on ``clk`` and one of 150 flops on ``axi_clk``, shifted at up to 100 MHz with
 both clock ports carrying the scan clock.
 
@@ -88,10 +95,10 @@ Views and what is not delivered yet
   corner (each from a session with only that corner loaded, and without the
   driving cell on the inputs), the constraints as read and the SPEF into
   ``build/views/``. The Liberty gives clock-to-output arcs with the clock
-  tree inside (``sym_out_valid``: 489 ps slow, 294 ps fast at the smallest
+  tree inside (``sym_out_valid``: 506 ps slow, 295 ps fast at the smallest
   load). These views have not been used at a top level yet.
-- The block is not signed off. The whole sign-off run on this layout was
-  stopped unfinished, and the record ``first_whole_signoff`` lists each
-  check's verdict. Slew on ``scan_en`` and a few repair buffers exceeds
-  Liberty's 320 ps, and shift-mode timing, power and static IR drop are not
-  measured by the sign-off.
+- The block is not signed off. The whole sign-off run does not finish on
+  this machine, and the record ``group_signoff`` lists each group's verdict
+  on the layout before the last hold change. Open: static IR drop at the
+  SRAMs, 53 ports without a buffer, FF hold on 29 crossing ends (repaired
+  by the flow since, see ``hold_margin_10``), the size and the mutant bar.

@@ -22,3 +22,5 @@ first_routed_layout,9c1da34 with the final flow (extracted wires from SPEF),fina
 fast_corner_hold,0e00c91 on RTL 9c1da34 (both corners),final,0.1,0.0,3.0,0,0,90087
 first_whole_signoff,0e00c91 final layout timed by sign-off (SS setup; hold worst of FF SS TT),final,3.1,0.0,10.0,,0,90087
 scan_enable_tree,d3ced21 on RTL 9c1da34 (SS setup; hold at both corners),final,1.7,0.0,3.0,0,0,90090
+group_signoff,scan_enable_tree layout timed by sign-off (SS setup; FF hold),final,5.4,0.0,-3.0,,0,90090
+hold_margin_10,c884cae on RTL 9c1da34 (SS setup; hold at both corners),final,1.7,0.0,10.1,0,0,90138

@@ -1,0 +1,62 @@
+Hold ECO aimed at 10 ps
+=======================
+
+Sign-off's FF sessions of the ``scan_enable_tree`` layout (run
+``group_signoff``) missed hold by 3.0 ps on 29 ends from the AXI slave's
+request registers into the register file, in both modes, where the flow's
+two-corner session had read +3.0 ps. Sign-off times one corner a session on
+an extraction of its own; on these crossing paths it read 6 ps less than the
+flow. The hold ECO's aim (``ECO_HOLD_MARGIN``) went from 3 to 10 ps, at both
+corners and in both modes; nothing before the ECO changed.
+
+Flow
+----
+
+Flow of commit ``c884cae`` on the frozen RTL ``9c1da34``, 8 threads on cores
+0 to 7, from the routed database of ``scan_enable_tree``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``scan_enable_tree``
+     - this run
+   * - hold buffers of the ECO, func / shift
+     - 182 / 9
+     - 793 / 9
+   * - ``clk`` setup at SS; hold at SS and at both corners
+     - +1.7; +29.7 / +3.0 ps
+     - +1.7; +32.7 / +10.1 ps
+   * - ``axi_clk`` setup; hold at both corners
+     - +108.1; +3.3 ps
+     - +107.8; +10.1 ps
+   * - shift mode hold, both corners
+     - +3.0 ps
+     - +10.0 ps
+   * - symbol ports at the ECO budgets, setup in / out
+     - +10.4 / +73.4 ps
+     - +10.7 / +73.5 ps
+   * - clock insertion at SS, ``clk`` / ``axi_clk``
+     - 369 to 391 / 394 to 398 ps
+     - 369 to 391 / 395 to 398 ps
+   * - port registers from their clock's mean (worst)
+     - -9.9 / -1.4 ps
+     - -10.1 / -1.4 ps
+   * - design area
+     - 90,090 um2
+     - 90,138 um2
+   * - SLVT share of the final cells
+     - 19.9%
+     - 19.9%
+   * - router faults, antennas
+     - 0, 0
+     - 0, 0
+
+The route check of CI passes on this layout. The layout picture in
+``doc/images/layout.png`` is this run's.
+
+Sign-off
+--------
+
+``signoff run --only timing`` on this layout, in a folder of its own, started
+at once; its result is below when it ended before this record was committed.
