@@ -721,3 +721,13 @@ The top level's M8 straps are expected every 21.6 um per net, east to west,
 VDD at ``y = 5.4 + 21.6 k`` um and VSS half a pitch above, each landing on
 every M7 stripe of its net. Sign-off feeds the block at those landing points,
 630 a net. The integration notes give the same figures to the top level.
+
+The grid as built does not hold the 2%. On the workload at SS, sign-off
+counts 250.8 mW in the SRAMs (their Liberty's power on top of the estimates
+above) of 491.5 mW in all, and its static analysis gives 6.31% on VDD and
+6.59% on VSS, at the SRAMs, whose current comes in through thin M4 bars under
+a single M6 strap; the worst standard cell sees 2.52% (run
+``group_signoff``). Denser M6 and M7 straps over the whole core bring the
+SRAMs to 2.10% at best and take a third of both layers, where global routing
+already runs at capacity. The next grid gives the SRAM columns M6 and M7
+straps of their own.
