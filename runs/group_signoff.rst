@@ -48,7 +48,10 @@ Results
    * - goals
      - fail on the utilisation goal (62.952% against 61%), the die goals
        pass; the goal was ours and misstated the outline rule, see below
-   * - drc, rtl; clocks, sdc, constrained, exceptions
+   * - drc
+     - pass on 304 of the die's 1,518 windows (152,138 markers in 14 rules
+       that stock blocks break too are not judged)
+   * - rtl; clocks, sdc, constrained, exceptions
      - still running when this table was first committed; their lines
        follow below once they end
 
@@ -95,6 +98,7 @@ Lines of the group runs:
    PASS  structure    7 of 7 items passed, 171 s
    PASS  equiv        6 of 6 items passed, 334 s
    PASS  crossings    4 of 4 items passed, 658 s
+   PASS  drc          3 of 3 items passed, 3872 s
    OPEN  electrical   12 of 13 items passed, 6570 s
            fail port_buffers: 53 ports meet logic with no buffer or pad between: axi_rst_n, s_axil_araddr[10], s_axil_araddr[11], s_axil_araddr[2], s_axil_araddr[3] and 48 more
    PASS  parasitics   3 of 3 items passed, 6597 s
