@@ -169,11 +169,19 @@ changes (worst VDD drop at an SRAM and at a standard cell):
    * - the same with M6 every 1.8 um and M5 over SRAMs every 1.08 um
      - 2.10%
      - 1.80%
+   * - M6 straps in the SRAMs' own grid every 2.7 um, joined to M7
+     - 5.73%
+     - 2.16%
+   * - the same with M6 every 1.35 um and M5 every 1.08 um over the SRAMs
+     - 4.50%
+     - 2.16%
 
-M6 and M7 straps in the SRAMs' own grid, the cheapest place for them,
-left the 128-word register files unconnected in that build (1,034 open M4
-bars), so each row above widens the whole core's grid. The last rows take a
-third of M6 and M7 for supply, where global routing already runs at
-capacity across the register file in the die's middle; none of them reaches
-2% at the SRAMs. The next grid needs straps that serve the SRAM columns
-alone. Open in ``signoff/pending``.
+The rows that widen the whole core's grid take up to a third of M6 and M7
+for supply, where global routing already runs at capacity across the
+register file in the die's middle, and none reaches 2% at the SRAMs. M6
+straps in the SRAMs' own grid first left the 128-word register files
+unconnected (1,034 open M4 bars), because that grid had no via from its M6
+up to M7; with one, they cost no routing outside the columns. With them the
+largest drops lie in the M6-to-M7 vias under the two M7 stripes that cross
+each SRAM, so the next grid also needs M7 stripes over the SRAM columns,
+with the top level's feed points on them. Open in ``signoff/pending``.
