@@ -51,7 +51,12 @@ Results
    * - drc
      - pass on 304 of the die's 1,518 windows (152,138 markers in 14 rules
        that stock blocks break too are not judged)
-   * - rtl; clocks, sdc, constrained, exceptions
+   * - rtl
+     - not measured: the kernel killed the group's process when the machine
+       ran out of memory (about 1 h 30 min in, with four runs side by side
+       and grid experiments beside them); run again on the next layout, see
+       ``hold_margin_10``
+   * - clocks, sdc, constrained, exceptions
      - still running when this table was first committed; their lines
        follow below once they end
 

@@ -58,5 +58,15 @@ The route check of CI passes on this layout. The layout picture in
 Sign-off
 --------
 
-``signoff run --only timing`` on this layout, in a folder of its own, started
-at once; its result is below when it ended before this record was committed.
+Groups run on this layout with ``signoff run --only``, each in a folder of
+its own, beside one another:
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 629 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+
+``--only timing``, ``--only drc`` and ``--only rtl`` were still running when
+this section was first committed; their lines follow once they end. The
+``rtl`` check of run ``group_signoff`` had been killed by the kernel when the
+machine ran out of memory, so it was started again here.
