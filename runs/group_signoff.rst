@@ -53,7 +53,7 @@ Results
        that stock blocks break too are not judged)
    * - rtl
      - not measured: the kernel killed the group's process when the machine
-       ran out of memory (about 1 h 30 min in, with four runs side by side
+       ran out of memory (about 30 minutes in, with four runs side by side
        and grid experiments beside them); run again on the next layout, see
        ``hold_margin_10``
    * - clocks, sdc, constrained, exceptions
