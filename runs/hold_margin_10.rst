@@ -65,8 +65,39 @@ its own, beside one another:
 
    PASS  lvs          7 of 7 items passed, 629 s
            note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  drc          3 of 3 items passed, 2857 s
+           note: the deck ran on 304 of the die's 1518 windows; --seed draws others
 
-``--only timing``, ``--only drc`` and ``--only rtl`` were still running when
-this section was first committed; their lines follow once they end. The
+The timing group's sessions of the functional mode at SS and FF, and of the
+shift mode at SS, had ended when this section was written; their worst ends
+(from the sessions' reports, before the group's verdict):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode and corner
+     - Setup
+     - Hold
+     - Worst slew
+   * - func, SS
+     - +5.4 ps
+     - +33.2 ps
+     - 319.1 ps
+   * - func, FF
+     - +165.1 ps
+     - +0.3 ps, ``u_axil_slave/request_wdata[31]`` to
+       ``u_regfile/table_wdata[63]``
+     - 295.9 ps
+   * - shift, SS
+     - +4,131 ps
+     - +33.2 ps
+     -
+
+On the crossing from the AXI slave into the register file, sign-off's FF
+session reads hold about 10 ps below the flow's two-corner session, so the
+10 ps aim leaves almost nothing there. ``--only timing`` (its TT and FF
+sessions of the shift mode and its verdict) and ``--only rtl`` were still
+running when this section was first committed; their lines follow once they
+end. The
 ``rtl`` check of run ``group_signoff`` had been killed by the kernel when the
 machine ran out of memory, so it was started again here.
