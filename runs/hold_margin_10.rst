@@ -95,9 +95,8 @@ shift mode at SS, had ended when this section was written; their worst ends
 
 On the crossing from the AXI slave into the register file, sign-off's FF
 session reads hold about 10 ps below the flow's two-corner session, so the
-10 ps aim leaves almost nothing there. ``--only timing`` (its TT and FF
-sessions of the shift mode and its verdict) and ``--only rtl`` were still
+10 ps aim leaves almost nothing there. ``--only timing`` (its TT sessions, the
+shift mode's FF session and its verdict) and ``--only rtl`` were still
 running when this section was first committed; their lines follow once they
-end. The
-``rtl`` check of run ``group_signoff`` had been killed by the kernel when the
-machine ran out of memory, so it was started again here.
+end. The ``rtl`` check of run ``group_signoff`` had been killed by the kernel
+when the machine ran out of memory, so it was started again here.
