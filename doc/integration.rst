@@ -99,6 +99,8 @@ Views and what is not delivered yet
   load). These views have not been used at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
   this machine, and the record ``group_signoff`` lists each group's verdict
-  on the layout before the last hold change. Open: static IR drop at the
-  SRAMs, 53 ports without a buffer, FF hold on 29 crossing ends (repaired
-  by the flow since, see ``hold_margin_10``), the size and the mutant bar.
+  on the layout before the last hold change, and ``hold_margin_10`` those
+  run on this layout. Open: static IR drop at the SRAMs, 53 ports without a
+  buffer, the size and the mutant bar. Sign-off's FF hold on the crossing
+  from the AXI slave into the register file is met by only +0.3 ps; a top
+  level that times the block flat should expect it to miss there.
