@@ -68,9 +68,17 @@ its own, beside one another:
    PASS  drc          3 of 3 items passed, 2857 s
            note: the deck ran on 304 of the die's 1518 windows; --seed draws others
 
-The timing group's sessions of the functional mode at SS and FF, and of the
-shift mode at SS, had ended when this section was written; their worst ends
-(from the sessions' reports, before the group's verdict):
+The timing group (``--only timing``, ``-j 4``):
+
+.. code-block:: text
+
+   OPEN  electrical   12 of 13 items passed, 6504 s
+           fail port_buffers: 53 ports meet logic with no buffer or pad between: axi_rst_n, s_axil_araddr[10], s_axil_araddr[11], s_axil_araddr[2], s_axil_araddr[3] and 48 more
+   PASS  parasitics   3 of 3 items passed, 6528 s
+   PASS  slack        36 of 36 items passed, 6538 s
+   PASS  corners      11 of 11 items passed, 6539 s
+
+Worst ends of each session, from the sessions' reports:
 
 .. list-table::
    :header-rows: 1
@@ -83,20 +91,24 @@ shift mode at SS, had ended when this section was written; their worst ends
      - +5.4 ps
      - +33.2 ps
      - 319.1 ps
+   * - func, TT
+     - +114.6 ps
+     - +18.6 ps
+     - 291.5 ps
    * - func, FF
      - +165.1 ps
      - +0.3 ps, ``u_axil_slave/request_wdata[31]`` to
        ``u_regfile/table_wdata[63]``
      - 295.9 ps
-   * - shift, SS
-     - +4,131 ps
-     - +33.2 ps
-     -
+   * - shift, SS / TT / FF
+     - +4,131 / +4,630 / +4,929 ps
+     - +33.2 / +18.6 / +0.3 ps
+     - as in func
 
 On the crossing from the AXI slave into the register file, sign-off's FF
 session reads hold about 10 ps below the flow's two-corner session, so the
-10 ps aim leaves almost nothing there. ``--only timing`` (its TT sessions, the
-shift mode's FF session and its verdict) and ``--only rtl`` were still
-running when this section was first committed; their lines follow once they
-end. The ``rtl`` check of run ``group_signoff`` had been killed by the kernel
-when the machine ran out of memory, so it was started again here.
+10 ps aim leaves almost nothing there. The group's clocks, sdc, constrained
+and exceptions checks were still running when this record was committed,
+as was ``--only rtl``. The ``rtl`` check of run ``group_signoff`` had been
+killed by the kernel when the machine ran out of memory, so it was started
+again here.
