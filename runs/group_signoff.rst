@@ -1,5 +1,5 @@
 Sign-off by groups on the layout with the scan_en tree
-=====================================================
+======================================================
 
 The whole sign-off run does not finish on this machine at 540,000 cells (run
 ``first_whole_signoff``), so the final layout of run ``scan_enable_tree``
