@@ -108,7 +108,24 @@ Worst ends of each session, from the sessions' reports:
 On the crossing from the AXI slave into the register file, sign-off's FF
 session reads hold about 10 ps below the flow's two-corner session, so the
 10 ps aim leaves almost nothing there. The group's clocks, sdc, constrained
-and exceptions checks were still running when this record was committed,
-as was ``--only rtl``. The ``rtl`` check of run ``group_signoff`` had been
-killed by the kernel when the machine ran out of memory, so it was started
-again here.
+and exceptions checks were still running when this record was committed.
+
+The ``rtl`` check (``--only rtl``, ``-j 3``), measured here for the first
+time, since that of run ``group_signoff`` had been killed by the kernel when
+the machine ran out of memory:
+
+.. code-block:: text
+
+   FAIL  rtl          5 of 6 items passed, 3694 s
+           fail registers: 144 of 77173 registers' next states differ from the RTL: gen_engine[0].u_engine.u_primer.job_urgent[0][0], gen_engine[0].u_engine.u_primer.job_urgent[0][1], gen_engine[0].u_engine.u_primer.job_urgent[1][0], gen_engine[0].u_engine.u_primer.job_urgent[1][1], gen_engine[0].u_engine.u_primer.sym_lane and 139 more
+           note: 22 registers of the final netlist have no partner: u_input_fifo.in_space, u_input_fifo.prefetch[0][28], u_input_fifo.prefetch[0][29], u_input_fifo.prefetch[0][30], u_input_fifo.prefetch[0][31] and 17 more
+
+All 144 lie in the four primers (``job_urgent``, ``sym_lane``, ``sym_row``,
+``sym_urgent``, ``symbol_operand``); 17,864 more registers are undecided.
+The primer's RTL holds x values (an index out of range and a constant, in
+the findings of the equivalence reference), which synthesis fills with
+values of its own, and the equivalence check proves each primer equal to its
+RTL from reset with registers free and x as don't care (``make equiv``, unit
+``dpd_primer``). That is a likely reading, not a proof that these 144 are
+the x cases. Listing the primer under ``[[retimed]]`` with that reason is
+the next step; it was not run. Open in ``signoff/pending``.
