@@ -121,11 +121,12 @@ the machine ran out of memory:
            note: 22 registers of the final netlist have no partner: u_input_fifo.in_space, u_input_fifo.prefetch[0][28], u_input_fifo.prefetch[0][29], u_input_fifo.prefetch[0][30], u_input_fifo.prefetch[0][31] and 17 more
 
 All 144 lie in the four primers (``job_urgent``, ``sym_lane``, ``sym_row``,
-``sym_urgent``, ``symbol_operand``); 17,864 more registers are undecided.
-The primer's RTL holds x values (an index out of range and a constant, in
-the findings of the equivalence reference), which synthesis fills with
-values of its own, and the equivalence check proves each primer equal to its
-RTL from reset with registers free and x as don't care (``make equiv``, unit
-``dpd_primer``). That is a likely reading, not a proof that these 144 are
-the x cases. Listing the primer under ``[[retimed]]`` with that reason is
-the next step; it was not run. Open in ``signoff/pending``.
+``sym_urgent``, ``symbol_operand``); 17,864 more registers are undecided and
+rest on the check's random runs. The check compares each register's next
+state from matching start states, and takes an x of the RTL as either value.
+The equivalence check proves each primer equal to its RTL from reset with
+registers free (``make equiv``, unit ``dpd_primer``), so synthesis likely
+used states that no run from reset reaches, such as the urgency bit of an
+empty job slot. That reading is not established. Listing the primer's
+registers under ``[[retimed]]``, which leaves what they feed to the random
+runs, is the next step; it was not run. Open in ``signoff/pending``.
