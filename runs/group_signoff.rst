@@ -57,8 +57,8 @@ Results
        and grid experiments beside them); run again on the next layout, see
        ``hold_margin_10``
    * - clocks, sdc, constrained, exceptions
-     - still running when this table was first committed; their lines
-       follow below once they end
+     - not measured: stopped unfinished after 2 h 15 min in their session,
+       once the next layout's timing group had passed slack
 
 Slack of the functional mode at sign-off (worst end of each session):
 
