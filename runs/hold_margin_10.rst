@@ -108,7 +108,7 @@ Worst ends of each session, from the sessions' reports:
 On the crossing from the AXI slave into the register file, sign-off's FF
 session reads hold about 10 ps below the flow's two-corner session, so the
 10 ps aim leaves almost nothing there. The group's clocks, sdc, constrained
-and exceptions checks were stopped unfinished, about 1 h 15 min into their
+and exceptions checks were stopped unfinished, 8 minutes into their
 session, to leave memory to CI and the rtl check; they are not measured on
 the routed layout. The early sign-off of CI passes sdc, constrained and
 exceptions on the placed DEF.
