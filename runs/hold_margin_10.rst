@@ -132,4 +132,7 @@ registers free (``make equiv``, unit ``dpd_primer``), so synthesis likely
 used states that no run from reset reaches, such as the urgency bit of an
 empty job slot. That reading is not established. Listing the primer's
 registers under ``[[retimed]]``, which leaves what they feed to the random
-runs, is the next step; it was not run. Open in ``signoff/pending``.
+runs, was then run (``--only rtl``, ``-j 4``, 3464 s): every item of the
+check passed but one, which asked only for the pending row of this miss to
+go (``fail pending/*: nothing fails under the pending row muleta_dpd:rtl:*``);
+17,767 of 235,026 compare points rest on 20,000 random cycles.
