@@ -8,3 +8,7 @@ set_extraction_rules_file $::env(RCX_RULES)
 if {[info exists ::env(LAYOUT_EFFORT)]} {
   set_effort $::env(LAYOUT_EFFORT)
 }
+
+# The power grid stage passes these to pdngen: short straps feed the rails
+# that run on past their last strap at a macro's halo.
+set ::pdngen_options {-feed_rail_ends}
