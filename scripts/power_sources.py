@@ -6,7 +6,7 @@ import sys
 
 
 def m7_stripes(def_path):
-    """{net: [(x, y_low, y_high) in um]} of the M7 stripes in SPECIALNETS."""
+    """{net: [(x, y_low, y_high) in um]} of the M7 stripes in SPECIALNETS, each once."""
     stripes = {}
     net = None
     dbu = 1000
@@ -27,8 +27,8 @@ def m7_stripes(def_path):
                 if stripe and net:
                     x0, y0, x1, y1 = (int(value) / dbu for value in stripe.groups())
                     if x0 == x1:
-                        stripes.setdefault(net, []).append((x0, min(y0, y1), max(y0, y1)))
-    return stripes
+                        stripes.setdefault(net, set()).add((x0, min(y0, y1), max(y0, y1)))
+    return {net: sorted(found) for net, found in stripes.items()}
 
 
 def main():
