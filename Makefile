@@ -69,10 +69,10 @@ $(STAMPS)/floorplan.sha256: $(NETLIST) FORCE
 	  "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_FLOP) $(SCAN_CELL)")
 
 $(STAMPS)/pdn.sha256: $(FLOORPLAN_DB) FORCE
-	$(call stamp,$@,$(FLOORPLAN_DB) $(LAYOUT_OPEN) flow/pdn.tcl $(LAYOUT_LIBS),"")
+	$(call stamp,$@,$(FLOORPLAN_DB) $(LAYOUT_OPEN) flow/pdn.tcl flow/pdn_cuts.tcl $(LAYOUT_LIBS),"")
 
 $(STAMPS)/place.sha256: $(PDN_DB) FORCE
-	$(call stamp,$@,$(PDN_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/place.tcl flow/scan_stitch.tcl flow/fences.tcl $(LAYOUT_LIBS),\
+	$(call stamp,$@,$(PDN_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/place.tcl flow/scan_stitch.tcl flow/port_buffers.tcl flow/fences.tcl $(LAYOUT_LIBS),\
 	  "$(PLACE_DENSITY) $(BUS_STAGE_DEPTH) $(SCAN_CHAINS) $(SCAN_CELL) $(SETUP_MARGIN)" \
 	  "$(LAYOUT_HOOK) $(LAYOUT_EFFORT)")
 

@@ -9,6 +9,10 @@ global_placement -timing_driven -density $::env(PLACE_DENSITY)
 # SCAN CHAINS
 source flow/scan_stitch.tcl
 
+# PORT BUFFERS
+source flow/port_buffers.tcl
+buffer_bare_ports
+
 # REPAIR AND LEGALISATION
 # The scan enable and the configuration words reach thousands of pins, so
 # buffer trees go in before the cells are legalised. scan_en gets its own
