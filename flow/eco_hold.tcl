@@ -27,6 +27,7 @@ for {set round 1} {$round <= 3} {incr round} {
   puts "limits at both corners, round $round: $repaired cells added"
   set inserted 0
   set ends 0
+  set setup_bound 0
   foreach pin [concat [all_registers -data_pins] [all_outputs]] {
     set slack [get_property $pin slack_min]
     if {$slack eq "" || $slack > 1e20 || $slack >= $::env(ECO_HOLD_MARGIN)} {
@@ -39,13 +40,20 @@ for {set round 1} {$round <= 3} {incr round} {
     set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
     set held [$net isDoNotTouch]
     $net setDoNotTouch 0
+    # A buffer that would take setup below its margin at the slow corner
+    # comes out again: two of them once cost an SRAM input 103 ps at SS.
     for {set i 0} {$i < $count} {incr i} {
-      insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name hold_eco -net_name hold_eco
+      set buffer [insert_buffer -buffer_cell $::env(ECO_HOLD_BUFFER) -load_pins $pin -buffer_name hold_eco -net_name hold_eco]
+      if {[get_property $pin slack_max] < $::env(SETUP_MARGIN)} {
+        remove_buffers [get_cells [get_full_name $buffer]]
+        incr setup_bound
+        break
+      }
       incr inserted
     }
     $net setDoNotTouch $held
   }
-  puts "hold at both corners, round $round: $inserted buffers before $ends ends"
+  puts "hold at both corners, round $round: $inserted buffers before $ends ends, $setup_bound ends held back by setup"
   # Repair may also resize cells, which the count misses, so the first round
   # always routes again.
   if {$ends == 0 && $repaired == 0 && $round > 1} {
