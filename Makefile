@@ -29,7 +29,7 @@ PICTURE := doc/images/placement.png
 # build may be a link into /var/cache, whose folder a new machine lacks.
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
-.PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest \
+.PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest ir-rank \
         power-sources check-power-sources picture layout-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
         ci model signoff-function early signoff
@@ -218,6 +218,17 @@ check-power-sources: $(PLACE_DEF)
 	python3 scripts/power_sources.py --def $(PLACE_DEF) --pitch $(POWER_PITCH) --offset $(POWER_OFFSET) \
 	  --output $(BUILD)/power_sources.toml
 	cmp $(BUILD)/power_sources.toml $(POWER_SOURCES)
+
+# STATIC DROP ESTIMATE
+# The layout tool's own drop analysis of the final database, to rank grids
+# (flow/ir_rank.tcl); sign-off's ir check is the verdict. A grid variant:
+# make ir-rank GRID_SCRIPT=FILE IR_OUT=DIR
+SUPPLY_VOLTAGE := 0.63
+IR_ACTIVITY ?= 0.03
+IR_OUT ?= $(BUILD)/ir_rank
+ir-rank: $(FINAL_DB)
+	INPUT_DB=$(FINAL_DB) IR_OUT=$(IR_OUT) $(RUN_LAYOUT) flow/ir_rank.tcl > $(IR_OUT).log 2>&1 || { tail -20 $(IR_OUT).log; exit 1; }
+	grep -E "feed points|SRAM power|Worstcase IR drop|Percentage drop" $(IR_OUT).log
 
 # NETLISTS
 # The netlist of a saved stage, for simulation: make netlist STAGE=route
