@@ -16,12 +16,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0
 # Dense M7 over the SRAM columns. The macros draw half of the block's power
-# (their Liberty and the estimates of the specification, section Power) on a
-# few hundred square microns, where two stripes of the pitch above gave a
-# drop three times the limit. Each column gets a stripe pair every 2.7 um
-# over its whole height, on the pitch of the stripes above, so the top
-# level's M8 straps land on them as on the others. M7 runs north to south
-# here, across no port wire, and the column holds no bus.
+# on a few hundred square microns, where two stripes of the pitch above
+# gave three times the drop limit. Each column gets a stripe pair every
+# 2.4 um over its whole height (the layer takes 2.368 um at this width and
+# spacing), so the top level's M8 straps land on them as on the others.
+# M7 runs north to south here and crosses no port wire.
 proc sram_columns {} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -45,7 +44,7 @@ proc sram_columns {} {
 }
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
 set m7_offset 2.0
-set m7_column_pitch 2.7
+set m7_column_pitch 2.4
 set m7_pair 1.728
 foreach column [sram_columns] {
   lassign $column low high
