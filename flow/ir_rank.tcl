@@ -1,12 +1,14 @@
 # STATIC DROP ESTIMATE
 # Ranks power grids by the layout tool's own drop analysis, in seconds, where
 # the sign-off's power and drop checks take an hour. It is an estimate and
-# judges nothing: cells switch at one global activity, set so that the total
-# comes near the sign-off's power of the workload, and each SRAM draws its
-# Liberty power plus the specification's estimate (section Power). The feed
-# points are those that the top level's M8 straps give (every POWER_PITCH
-# per net, VSS half a pitch above VDD, on every M7 stripe). With GRID_SCRIPT
-# set, the grid is torn up and built again from that script first.
+# judges nothing. Cells switch at one global activity, or take the powers of
+# a power report (INSTANCE_POWER), and each SRAM adds the specification's
+# estimate (section Power). The feed points are those that the top level's
+# M8 straps give (every POWER_PITCH per net, VSS half a pitch above VDD, on
+# every M7 stripe). With GRID_SCRIPT set, the grid is torn up and built
+# again from that script first. On the same powers this solver read the
+# worst SRAM 23% below the sign-off's (run ir_columns), so only its ranking
+# counts.
 source flow/open.tcl
 
 set block [ord::get_db_block]
@@ -23,7 +25,32 @@ if {[info exists ::env(GRID_SCRIPT)]} {
 set_power_activity -global -activity $::env(IR_ACTIVITY)
 report_power
 
-# SRAM powers: Liberty's at this activity, plus the specification's estimate.
+# Instance powers of a power report, if one is given (a table with the
+# instance in the first column and its total watts in the last).
+if {[info exists ::env(INSTANCE_POWER)]} {
+  set file [open $::env(INSTANCE_POWER)]
+  gets $file
+  set given 0
+  set report_mw [dict create]
+  while {[gets $file line] >= 0} {
+    set fields [split $line "\t"]
+    set inst [$block findInst [lindex $fields 0]]
+    if {$inst eq "NULL" || [lindex $fields end] <= 0} {
+      continue
+    }
+    if {[[$inst getMaster] isBlock]} {
+      dict set report_mw [$inst getName] [expr {1000.0 * [lindex $fields end]}]
+    } else {
+      set_pdnsim_inst_power -inst [lindex $fields 0] -power [lindex $fields end]
+    }
+    incr given
+  }
+  close $file
+  puts "instance powers from $::env(INSTANCE_POWER): $given"
+}
+
+# SRAM powers: the report's or Liberty's at this activity, plus the
+# specification's estimate.
 set estimate_mw [dict create fakeram7_64x28 2.0 fakeram7_128x64 3.0 fakeregfile_128x64 3.0]
 set liberty_mw [dict create fakeram7_64x28 4.165 fakeram7_128x64 4.166 fakeregfile_128x64 8.200]
 set sram_mw 0.0
@@ -32,7 +59,11 @@ foreach inst [$block getInsts] {
   if {![dict exists $estimate_mw $master]} {
     continue
   }
-  set power_mw [expr {[dict get $estimate_mw $master] + [dict get $liberty_mw $master]}]
+  if {[info exists report_mw]} {
+    set power_mw [expr {[dict get $estimate_mw $master] + [dict get $report_mw [$inst getName]]}]
+  } else {
+    set power_mw [expr {[dict get $estimate_mw $master] + [dict get $liberty_mw $master]}]
+  }
   set_pdnsim_inst_power -inst [$inst getName] -power [expr {$power_mw / 1000.0}]
   set sram_mw [expr {$sram_mw + $power_mw}]
 }
