@@ -30,7 +30,7 @@ PICTURE := doc/images/placement.png
 $(shell mkdir -p "$$(readlink -m $(BUILD))")
 
 .PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest ir-rank \
-        power-sources check-power-sources picture layout-picture check-floorplan \
+        power-sources check-power-sources picture layout-picture grid-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
         ci model signoff-function early signoff
 
@@ -247,6 +247,13 @@ layout-picture: $(FINAL_DEF)
 	@mkdir -p doc/images
 	PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/images/layout.png PICTURE_ROUTED=1 QT_QPA_PLATFORM=offscreen \
 	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/picture.log 2>&1
+
+# The supply straps over engine 3's east SRAM column.
+grid-picture: $(FINAL_DEF)
+	@mkdir -p doc/images
+	PICTURE_DEF=$(FINAL_DEF) PICTURE=doc/images/sram_column_grid.png PICTURE_GRID=1 \
+	  PICTURE_AREA="396 105 450 140" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(BUILD)/final/grid_picture.log 2>&1
 
 picture: $(PLACE_DEF)
 	@mkdir -p $(dir $(PICTURE))

@@ -26,12 +26,33 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
     gui::set_display_controls "Nets/Ground" visible false
   }
 }
-# Each engine and the bus stages get a colour of their own.
-append view {
-  foreach engine {0 1 2 3} {
-    select -type Inst -name "gen_engine??${engine}??.u_engine/*" -highlight $engine
+# The grid picture shows the supply straps alone over an area.
+if {[info exists ::env(PICTURE_GRID)]} {
+  append view {
+    gui::set_display_controls "Instances/*" visible false
+    gui::set_display_controls "Instances/Macro" visible true
+    gui::set_display_controls "Shape Types/Routing/*" visible true
+    gui::set_display_controls "Nets/*" visible false
+    gui::set_display_controls "Nets/Power" visible true
+    gui::set_display_controls "Nets/Ground" visible true
+    gui::set_display_controls "Layers/*" visible false
+    foreach layer {M4 M5 M6 M7 V4 V5 V6} {
+      gui::set_display_controls "Layers/$layer" visible true
+    }
   }
-  select -type Inst -name "u_bus_stages/*" -highlight 4
 }
-append view "save_image -resolution 0.9 [file normalize $::env(PICTURE)]"
+# Each engine and the bus stages get a colour of their own.
+if {![info exists ::env(PICTURE_GRID)]} {
+  append view {
+    foreach engine {0 1 2 3} {
+      select -type Inst -name "gen_engine??${engine}??.u_engine/*" -highlight $engine
+    }
+    select -type Inst -name "u_bus_stages/*" -highlight 4
+  }
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  append view "save_image -area {$::env(PICTURE_AREA)} -resolution 0.05 [file normalize $::env(PICTURE)]"
+} else {
+  append view "save_image -resolution 0.9 [file normalize $::env(PICTURE)]"
+}
 gui::show $view false
