@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places ``muleta_dpd``. The figures
-come from the final layout of run ``hold_margin_10`` unless a line says
+come from the final layout of run ``ir_columns`` unless a line says
 otherwise.
 
 Outline and pins
@@ -33,19 +33,21 @@ Power
 -----
 
 The block's supply pins are its M7 stripes: VDD and VSS in pairs every
-10.8 um, 0.544 um wide, across the whole core height. The top level's mesh is
+10.8 um, 0.544 um wide, across the whole core height, and denser pairs
+every 2.4 um over the four SRAM columns (x from 1.1 to 15.7 um, 35.6 to
+52.4 um, 399.7 to 416.4 um and 434.5 to 449.1 um). The top level's mesh is
 expected to land on them from M8 straps that run east to west, one pair every
 21.6 um: VDD straps at ``y = 5.4 + 21.6 k`` um and VSS straps at
 ``y = 16.2 + 21.6 k`` um, each with a via array onto every M7 stripe of its
-net. Sign-off feeds the block at exactly those landing points (630 for each
+net. Sign-off feeds the block at exactly those landing points (870 for each
 net, in ``signoff/muleta_dpd.power.toml``, which ``make power-sources``
 writes from the layout). A top level with another strap pitch must rerun the
 block's drop analysis with its own points. The block holds the whole static
 drop budget of 2% per rail from these points; the top level's mesh is
-budgeted separately. It does not hold it yet: on the layout of run
-``scan_enable_tree`` sign-off's static analysis at SS gave 6.31% on VDD and
-6.59% on VSS at the SRAMs, which draw 250.8 mW of the block's 491.5 mW on
-the workload (run ``group_signoff``); the worst standard cell sees 2.52%.
+budgeted separately. On the workload at SS sign-off's static analysis gives
+1.86% on VDD and 1.86% on VSS (11.7 mV each, worst at the 64-word SRAMs of
+engines 2 and 3) of the block's 492.6 mW, of which 250.8 mW are in the
+SRAMs (run ``ir_columns``).
 
 Clocks
 ------
@@ -55,9 +57,9 @@ their rising edges aligned, as two outputs of one clock generator. Inside the
 block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
 layout) so that its registers see it with about the same mean latency as
 ``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
-register and macro clock pins in 369 to 391 ps (mean 379 ps) and ``axi_clk``
-its 150 registers in 395 to 398 ps (mean 396 ps). The registers on port paths
-lie within 11 ps of their clock's mean.
+register and macro clock pins in 353 to 388 ps (mean 364 ps) and ``axi_clk``
+its 150 registers in 361 to 367 ps (mean 364 ps). The registers on port paths
+lie within 15 ps of their clock's mean.
 
 Hold is repaired in the block with 10 ps of margin at the slow and the fast
 corner, in the functional and the shift mode (sign-off read FF hold 6 ps
@@ -74,7 +76,7 @@ and out on the symbol ports, 300 ps on the bus, 667 ps on the AXI ports
 against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. The symbol
 ports are to move to 320 ps in and 347 ps out for the planned ECO. The
 layout's timing repair aims at those budgets, and its reports give the slack
-at them beside the functional ones (+10.7 ps in, +73.5 ps out).
+at them beside the functional ones (+18.0 ps in, +52.6 ps out).
 
 Resets and test
 ---------------
@@ -95,12 +97,11 @@ Views and what is not delivered yet
   corner (each from a session with only that corner loaded, and without the
   driving cell on the inputs), the constraints as read and the SPEF into
   ``build/views/``. The Liberty gives clock-to-output arcs with the clock
-  tree inside (``sym_out_valid``: 506 ps slow, 295 ps fast at the smallest
+  tree inside (``sym_out_valid``: 526 ps slow, 319 ps fast at the smallest
   load). These views have not been used at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
-  this machine, and the record ``group_signoff`` lists each group's verdict
-  on the layout before the last hold change, and ``hold_margin_10`` those
-  run on this layout. Open: static IR drop at the SRAMs, 53 ports without a
-  buffer, the size and the mutant bar. Sign-off's FF hold on the crossing
-  from the AXI slave into the register file is met by only +0.3 ps; a top
-  level that times the block flat should expect it to miss there.
+  this machine, and the record ``ir_columns`` lists each group's verdict on
+  this layout. Open: 4 AXI data inputs without a buffer, hold at FF on 9
+  scan inputs (-3.4 ps at sign-off), the size and the mutant bar. A top
+  level that times the block flat should expect hold inside it to read
+  several ps worse than the block's own reports.

@@ -720,14 +720,21 @@ per 128-word macro (86 mW for the 34, estimates). Static drop must stay within
 The top level's M8 straps are expected every 21.6 um per net, east to west,
 VDD at ``y = 5.4 + 21.6 k`` um and VSS half a pitch above, each landing on
 every M7 stripe of its net. Sign-off feeds the block at those landing points,
-630 a net. The integration notes give the same figures to the top level.
+870 a net. The integration notes give the same figures to the top level.
 
-The grid as built does not hold the 2%. On the workload at SS, sign-off
-counts 250.8 mW in the SRAMs (their Liberty's power on top of the estimates
-above) of 491.5 mW in all, and its static analysis gives 6.31% on VDD and
-6.59% on VSS, at the SRAMs, whose current comes in through thin M4 bars under
-a single M6 strap; the worst standard cell sees 2.52% (run
-``group_signoff``). Denser M6 and M7 straps over the whole core bring the
-SRAMs to 2.10% at best and take a third of both layers, where global routing
-already runs at capacity. The next grid gives the SRAM columns M6 and M7
-straps of their own.
+On the workload at SS the SRAMs draw about half of the block's 493 mW (their
+Liberty's power on top of the estimates above), on a few hundred square
+microns at the die's west and east edges. The grid is sized there:
+
+- Over the whole core, M7 stripe pairs (0.544 um, 0.64 um apart) every
+  10.8 um, M6 every 5.4 um and M5 every 5.4 um.
+- Over each SRAM column, M7 pairs every 2.4 um over the whole core height,
+  found from the placed macros.
+- Over each SRAM, M5 straps every 1.08 um onto the M4 bars and M6 straps
+  every 1.35 um, joined to the column's M7.
+- Short M5 straps at the ends of rows that stop at a macro's halo.
+
+With one M6 strap and two M7 stripes per 64-word SRAM the drop was 6.31% on
+VDD and 6.59% on VSS (run ``group_signoff``). Column pairs every 2.7 um
+gave 2.04% on VDD, and the final grid gives 1.86% on each rail, 11.7 mV at
+the 64-word SRAMs of engines 2 and 3, on 492.6 mW (run ``ir_columns``).
