@@ -27,3 +27,4 @@ hold_margin_10,c884cae on RTL 9c1da34 (SS setup; hold at both corners),final,1.7
 hold_margin_10_signoff,c884cae layout timed by sign-off (SS setup; FF hold),final,5.4,0.0,0.3,,0,90138
 ir_columns,d8e793c on RTL 9c1da34 (SS setup; hold at both corners),final,0.3,0.0,10.0,67,0,90004
 ir_columns_signoff,ir_columns layout timed by sign-off (SS setup; FF hold),final,4.2,0.0,-3.4,,0,90004
+port_nets_held,trial of the flow of d3ab03a with port nets held and a 25 ps hold margin on scan hops (not adopted; SLVT 27.0%),final,3.1,0.0,10.1,,0,
