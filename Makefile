@@ -24,6 +24,8 @@ ROUTE_DEF := $(BUILD)/route/$(DESIGN_NAME).def
 FINAL_DB := $(BUILD)/final/$(DESIGN_NAME).odb
 FINAL_DEF := $(BUILD)/final/$(DESIGN_NAME).def
 GDS := $(BUILD)/final/$(DESIGN_NAME).gds
+# The final layout's wires by the open extraction, which the final reports read.
+FINAL_SPEF := $(BUILD)/final/$(DESIGN_NAME)_open.spef
 PICTURE := doc/images/placement.png
 
 # build may be a link into /var/cache, whose folder a new machine lacks.
@@ -54,6 +56,10 @@ define stamp
 	@new=$(1).new.$$$$; { sha256sum $(2); printf '%s\n' $(3); } | sha256sum > $$new; \
 	 if cmp -s $$new $(1); then rm $$new; else mv $$new $(1); fi
 endef
+
+# The open layout tool, for the extraction that sign-off's matches
+# (flow/extract_open.tcl).
+RUN_OPEN_LAYOUT = $(PINNED) openroad -no_splash -threads $(THREADS) -exit
 
 LAYOUT_OPEN := flow/open.tcl flow/eco_budgets.tcl $(LAYOUT_HOOK)
 LAYOUT_LIBS := $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) $(SLOW_LIB_FILES)
@@ -120,15 +126,15 @@ $(STAMPS)/grt_reports.sha256: $(GRT_DB) FORCE
 	$(call stamp,$@,$(GRT_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl,"")
 
 $(STAMPS)/final.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/fill.tcl flow/fences.tcl $(SHIFT_SDC_FILE) $(RCX_RULES) $(LAYOUT_LIBS) $(FAST_LIB_FILES),\
+	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) $(LAYOUT_ECO_HOOK) flow/eco.tcl flow/eco_clock.tcl flow/eco_hold.tcl flow/extraction.tcl flow/export_def.tcl flow/extract_open.tcl flow/fill.tcl flow/fences.tcl $(SHIFT_SDC_FILE) $(RCX_RULES) $(LAYOUT_LIBS) $(FAST_LIB_FILES),\
 	  "$(FILL_CELLS) $(SETUP_MARGIN) $(ECO_HOLD_MARGIN) $(ECO_MAX_SKEW) $(LAYOUT_EFFORT)" \
 	  "$(ECO_HOLD_BUFFER) $(ECO_HOLD_STEP) $(ECO_CLOCK_OFFSET) $(ECO_CLOCK_REACH)")
 
 $(STAMPS)/final_reports.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES) $(FAST_LIB_FILES),"")
+	$(call stamp,$@,$(FINAL_DB) $(FINAL_DEF) $(SDC_FILE) $(SHIFT_SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES) flow/extraction.tcl flow/extract_open.tcl $(FAST_LIB_FILES),"")
 
 $(STAMPS)/route_reports.sha256: $(ROUTE_DB) FORCE
-	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES),"")
+	$(call stamp,$@,$(ROUTE_DB) $(SDC_FILE) $(LAYOUT_OPEN) flow/report_timing.tcl flow/report_ports.tcl $(RCX_RULES) flow/extraction.tcl,"")
 
 # CLOCK TREES AND ROUTING
 $(CTS_DB) $(CTS_DEF) &: $(STAMPS)/cts.sha256
@@ -166,15 +172,23 @@ $(FINAL_DB) $(FINAL_DEF) &: $(STAMPS)/final.sha256
 	  || { tail -20 $(@D)/eco_hold.log; exit 1; }
 	SDC_FILE=$(SHIFT_SDC_FILE) INPUT_DB=$(@D)/eco_hold.odb OUTPUT_DB=$(@D)/eco_shift.odb $(RUN_LAYOUT) flow/eco_hold.tcl \
 	  > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; exit 1; }
-	INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/fill.tcl > $(@D)/fill.log 2>&1 \
+	INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DEF=$(@D)/eco_shift.def $(RUN_LAYOUT) flow/export_def.tcl > $(@D)/export.log 2>&1 \
+	  || { tail -20 $(@D)/export.log; exit 1; }
+	INPUT_DEF=$(@D)/eco_shift.def OUTPUT_SPEF=$(@D)/eco_open.spef $(RUN_OPEN_LAYOUT) flow/extract_open.tcl \
+	  > $(@D)/extract_open.log 2>&1 || { tail -20 $(@D)/extract_open.log; exit 1; }
+	SPEF_IN=$(@D)/eco_open.spef INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DB=$(@D)/eco_open.odb $(RUN_LAYOUT) flow/eco_hold.tcl \
+	  > $(@D)/eco_open.log 2>&1 || { tail -20 $(@D)/eco_open.log; exit 1; }
+	INPUT_DB=$(@D)/eco_open.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/fill.tcl > $(@D)/fill.log 2>&1 \
 	  || { tail -20 $(@D)/fill.log; exit 1; }
 
 $(REPORT_DIR)/final_timing.txt: $(STAMPS)/final_reports.sha256
-	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_timing.log 2>&1
-	STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/final/report_ports.log 2>&1
-	STAGE=final_corners FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl \
+	INPUT_DEF=$(FINAL_DEF) OUTPUT_SPEF=$(FINAL_SPEF) $(RUN_OPEN_LAYOUT) flow/extract_open.tcl > $(BUILD)/final/extract_final.log 2>&1 \
+	  || { tail -20 $(BUILD)/final/extract_final.log; exit 1; }
+	SPEF_IN=$(FINAL_SPEF) STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_timing.log 2>&1
+	SPEF_IN=$(FINAL_SPEF) STAGE=final CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/final/report_ports.log 2>&1
+	SPEF_IN=$(FINAL_SPEF) STAGE=final_corners FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_timing.tcl \
 	  > $(BUILD)/final/report_corners.log 2>&1
-	STAGE=final_shift SDC_FILE=$(SHIFT_SDC_FILE) FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) \
+	SPEF_IN=$(FINAL_SPEF) STAGE=final_shift SDC_FILE=$(SHIFT_SDC_FILE) FAST_CORNER=1 CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(FINAL_DB) \
 	  $(RUN_LAYOUT) flow/report_timing.tcl > $(BUILD)/final/report_shift.log 2>&1
 
 # GDS
@@ -193,7 +207,7 @@ VIEW_DIR := $(BUILD)/views
 views: $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 
 $(STAMPS)/views.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) flow/views.tcl $(RCX_RULES) $(SLOW_LIB_FILES) $(FAST_LIB_FILES),"")
+	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) flow/views.tcl $(RCX_RULES) flow/extraction.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),"")
 
 $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEW_DIR)

@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 source flow/eco_budgets.tcl
 source flow/open.tcl
+source flow/extraction.tcl
 source flow/fences.tcl
 set_propagated_clock [all_clocks]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
@@ -14,6 +15,8 @@ remove_fillers
 if {![info exists ::env(LAYOUT_ECO_HOOK)]} {
   error "eco: the layout tool gives no routed repair step (LAYOUT_ECO_HOOK)"
 }
+# The routed repair extracts the wires itself, so the vias go in ohms first.
+cuts_in_ohms
 source $::env(LAYOUT_ECO_HOOK)
 
 write_db $::env(OUTPUT_DB)

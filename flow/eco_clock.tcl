@@ -1,6 +1,7 @@
 set ::clock_tree_built 1
 set ::env(SDC_AFTER_EXTRACTION) 1
 source flow/open.tcl
+source flow/extraction.tcl
 source flow/fences.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
@@ -63,8 +64,7 @@ proc tree_root {net} {
   }
 }
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $spef
+extract_wires $spef
 read_extracted $spef
 read_sdc $::env(SDC_FILE)
 set data_inputs [get_ports -filter "direction == input" {sym_* dac_bus_in* s_axil_* rst_n axi_rst_n scan_in*}]

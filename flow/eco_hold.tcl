@@ -2,6 +2,7 @@ set ::clock_tree_built 1
 set ::env(SDC_AFTER_EXTRACTION) 1
 set ::env(FAST_CORNER) 1
 source flow/open.tcl
+source flow/extraction.tcl
 source flow/fences.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 remove_fillers
@@ -15,9 +16,10 @@ set spef [file rootname $::env(OUTPUT_DB)].spef
 # delay buffers just ahead of it, and the changed nets are routed again.
 set step $::env(ECO_HOLD_STEP)
 for {set round 1} {$round <= 3} {incr round} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_extracted $spef
+  # The first round may read the open extraction of this layout (SPEF_IN);
+  # the later ones extract the repaired layout here.
+  read_wires $spef
+  unset -nocomplain ::env(SPEF_IN)
   read_sdc $::env(SDC_FILE)
   # Slew and capacitance at both corners on the routed wires, scan_en's
   # included, before the hold buffers.

@@ -10,6 +10,9 @@
 # worst SRAM 23% below the sign-off's (run ir_columns), so only its ranking
 # counts.
 source flow/open.tcl
+source flow/extraction.tcl
+# The grid's vias in ohms, as the drop analysis reads them.
+cuts_in_ohms
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]

@@ -8,15 +8,14 @@ if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
   set ::env(SDC_AFTER_EXTRACTION) 1
 }
 source flow/open.tcl
+source flow/extraction.tcl
 if {[info exists ::env(CLOCKS_PROPAGATED)]} {
   set_propagated_clock [all_clocks]
 }
 # Extracted wires reach the timer only through a SPEF that is read back.
 if {[info exists ::env(PARASITICS)] && $::env(PARASITICS) eq "extraction"} {
   set spef [file rootname $::env(INPUT_DB)].spef
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
-  read_extracted $spef
+  read_wires $spef
   read_sdc $::env(SDC_FILE)
 } elseif {[info exists ::env(PARASITICS)]} {
   estimate_parasitics -$::env(PARASITICS)

@@ -6,6 +6,7 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
+source flow/extraction.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
@@ -13,8 +14,7 @@ set view_dir $::env(VIEW_DIR)
 # The slow session extracts, and the fast one reads the same SPEF.
 set spef $view_dir/$::env(DESIGN_NAME).spef
 if {$corner eq "slow"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+  extract_wires $spef
 }
 read_spef $spef
 
