@@ -12,6 +12,7 @@ source flow/scan_stitch.tcl
 # PORT BUFFERS
 source flow/port_buffers.tcl
 buffer_bare_ports
+hold_port_nets
 
 # REPAIR AND LEGALISATION
 # The scan enable and the configuration words reach thousands of pins, so
@@ -29,6 +30,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 adopt_fence_cells
 detailed_placement
 check_placement -verbose
+check_port_buffers placement
 
 report_design_area
 write_db $::env(OUTPUT_DB)

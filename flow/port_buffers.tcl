@@ -107,3 +107,37 @@ proc buffer_bare_ports {} {
     error "port buffers: ports still meet logic: $left"
   }
 }
+
+# PORT NETS HELD
+# Setup repair rebuilds cones of logic and folds a port's own buffer into
+# the gate behind it (four AXI data inputs met an AO22 cell after repair).
+# Each port's own net is therefore held once its buffer is in, so that no
+# later repair takes the buffer out; sizing of the buffer stays free. Clock
+# sources are left to the clock tree builder.
+proc hold_port_nets {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set held 0
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    $net setDoNotTouch 1
+    incr held
+  }
+  puts "port buffers: $held port nets held"
+}
+
+# Stops where a port meets logic after repair.
+proc check_port_buffers {stage} {
+  set bare [bare_ports]
+  if {[llength $bare] > 0} {
+    error "port buffers: ports meet logic after $stage: $bare"
+  }
+  puts "port buffers: every port meets a lone buffer or inverter after $stage"
+}
