@@ -14,7 +14,13 @@ global_route -congestion_report_file $::env(REPORT_DIR)/grt_congestion.rpt
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 global_route -start_incremental
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+# A layout tool's hook may narrow this repair to the failing paths
+# (grt_repair_options), so that the few ends that miss after the clock tree
+# do not resize and swap the threshold of cells on paths that met.
+if {![info exists ::grt_repair_options]} {
+  set ::grt_repair_options {}
+}
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) {*}$::grt_repair_options
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 adopt_fence_cells
 detailed_placement
