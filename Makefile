@@ -174,9 +174,9 @@ $(FINAL_DB) $(FINAL_DEF) &: $(STAMPS)/final.sha256
 	  > $(@D)/eco_shift.log 2>&1 || { tail -20 $(@D)/eco_shift.log; exit 1; }
 	INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DEF=$(@D)/eco_shift.def $(RUN_LAYOUT) flow/export_def.tcl > $(@D)/export.log 2>&1 \
 	  || { tail -20 $(@D)/export.log; exit 1; }
-	INPUT_DEF=$(@D)/eco_shift.def OUTPUT_SPEF=$(@D)/eco_open.spef $(RUN_OPEN_LAYOUT) flow/extract_open.tcl \
+	INPUT_DEF=$(@D)/eco_shift.def OUTPUT_SPEF=$(@D)/eco_shift_open.spef $(RUN_OPEN_LAYOUT) flow/extract_open.tcl \
 	  > $(@D)/extract_open.log 2>&1 || { tail -20 $(@D)/extract_open.log; exit 1; }
-	SPEF_IN=$(@D)/eco_open.spef INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DB=$(@D)/eco_open.odb $(RUN_LAYOUT) flow/eco_hold.tcl \
+	SPEF_IN=$(@D)/eco_shift_open.spef INPUT_DB=$(@D)/eco_shift.odb OUTPUT_DB=$(@D)/eco_open.odb $(RUN_LAYOUT) flow/eco_hold.tcl \
 	  > $(@D)/eco_open.log 2>&1 || { tail -20 $(@D)/eco_open.log; exit 1; }
 	INPUT_DB=$(@D)/eco_open.odb OUTPUT_DB=$(FINAL_DB) OUTPUT_DEF=$(FINAL_DEF) $(RUN_LAYOUT) flow/fill.tcl > $(@D)/fill.log 2>&1 \
 	  || { tail -20 $(@D)/fill.log; exit 1; }
