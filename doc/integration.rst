@@ -2,7 +2,7 @@ Integration notes
 =================
 
 These notes are for the chip level that places ``muleta_dpd``. The figures
-come from the final layout of run ``ir_columns`` unless a line says
+come from the final layout of run ``open_extraction`` unless a line says
 otherwise.
 
 Outline and pins
@@ -45,9 +45,9 @@ writes from the layout). A top level with another strap pitch must rerun the
 block's drop analysis with its own points. The block holds the whole static
 drop budget of 2% per rail from these points; the top level's mesh is
 budgeted separately. On the workload at SS sign-off's static analysis gives
-1.86% on VDD and 1.86% on VSS (11.7 mV each, worst at the 64-word SRAMs of
-engines 2 and 3) of the block's 492.6 mW, of which 250.8 mW are in the
-SRAMs (run ``ir_columns``).
+1.86% on VDD and 1.86% on VSS (11.7 mV each; at the 64-word SRAMs of
+engines 2 and 3 on run ``ir_columns``) of the block's 493.6 mW, of which
+250.8 mW are in the SRAMs (run ``open_extraction``).
 
 Clocks
 ------
@@ -57,15 +57,20 @@ their rising edges aligned, as two outputs of one clock generator. Inside the
 block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
 layout) so that its registers see it with about the same mean latency as
 ``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
-register and macro clock pins in 353 to 388 ps (mean 364 ps) and ``axi_clk``
-its 150 registers in 361 to 367 ps (mean 364 ps). The registers on port paths
-lie within 15 ps of their clock's mean.
+register and macro clock pins in 368 to 397 ps (mean 378 ps) and ``axi_clk``
+its 150 registers in 367 to 376 ps (mean 371 ps). The registers on port paths
+lie within 10 ps of their clock's mean.
 
 Hold is repaired in the block with 10 ps of margin at the slow and the fast
-corner, in the functional and the shift mode (sign-off read FF hold 6 ps
-worse than the flow on one crossing before the margin was raised). A top level that times the
-block flat should expect hold inside it to read a few ps worse than the
-block's own reports.
+corner, in the functional and the shift mode, and a last pass repairs the
+functional mode on wires from the open extractor that sign-off runs (run
+``open_extraction``). The layout tool's own extractor spreads a long wire's
+capacitance where the open one lumps a straight run and its coupling at its
+ends, and on the long wires of the gated clock trees the two differed by up
+to 17 ps of clock arrival. A top level that times the block flat with
+another extractor should expect hold inside the block to move by that
+order, and the block's hold margins at FF are 9.5 ps in the functional mode
+and 3.5 ps in the shift mode on the open extraction.
 
 Port timing
 -----------
@@ -76,7 +81,9 @@ and out on the symbol ports, 300 ps on the bus, 667 ps on the AXI ports
 against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. The symbol
 ports are to move to 320 ps in and 347 ps out for the planned ECO. The
 layout's timing repair aims at those budgets, and its reports give the slack
-at them beside the functional ones (+18.0 ps in, +52.6 ps out).
+at them beside the functional ones (+34.0 ps in, +55.9 ps out). Every port
+meets one buffer or inverter inside the block: the port nets are held
+against later repair once their buffers are in.
 
 Resets and test
 ---------------
@@ -96,12 +103,13 @@ Views and what is not delivered yet
 - ``make views`` writes the LEF abstract, Liberty at the slow and the fast
   corner (each from a session with only that corner loaded, and without the
   driving cell on the inputs), the constraints as read and the SPEF into
-  ``build/views/``. The Liberty gives clock-to-output arcs with the clock
-  tree inside (``sym_out_valid``: 526 ps slow, 319 ps fast at the smallest
-  load). These views have not been used at a top level yet.
+  ``build/views/``. The SPEF and the Liberty come from the layout tool's own
+  extractor, not the open one that sign-off runs (see Clocks). The Liberty
+  gives clock-to-output arcs with the clock tree inside (``sym_out_valid``:
+  536 ps slow, 323 ps fast at the smallest load, views of run
+  ``open_extraction``). These views have not been used at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
-  this machine, and the record ``ir_columns`` lists each group's verdict on
-  this layout. Open: 4 AXI data inputs without a buffer, hold at FF on 9
-  scan inputs (-3.4 ps at sign-off), the size and the mutant bar. A top
-  level that times the block flat should expect hold inside it to read
-  several ps worse than the block's own reports.
+  this machine, and the record ``open_extraction`` lists each group's verdict
+  on this layout: every group run passed, and the routing check, gate-level
+  simulation, the rtl check and four checks of the timing group were not
+  run. Open: the size and the mutant bar.
