@@ -168,6 +168,30 @@ its own output folder, the layout of the flow at ``06385b3``:
        static drop 1.86% on VDD and on VSS (11.7 mV)
      - 2,887 s, 4,040 s
 
+Excerpts of the runs' verdict lines (the notes on scan inputs left out):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 14 items passed, 7565 s
+           fail pending/*: nothing fails under the pending row muleta_dpd:electrical:*: remove the row
+           note: neither Liberty nor the SDC limits fanout
+   FAIL  slack        36 of 37 items passed, 7573 s
+           fail pending/*: nothing fails under the pending row muleta_dpd:slack:*: remove the row
+   figures: period_ns=0.66665 setup_slack_ns=0.003462 hold_slack_ns=0.009738
+   PASS  lvs          7 of 7 items passed, 853 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+   PASS  drc          3 of 3 items passed, 3227 s
+           note: the deck ran on 304 of the die's 1518 windows; --seed draws others
+   PASS  structure    7 of 7 items passed, 284 s
+   PASS  equiv        6 of 6 items passed, 578 s
+   PASS  crossings    4 of 4 items passed, 851 s
+   PASS  grid         7 of 7 items passed, 458 s
+   PASS  placement    4 of 4 items passed, 498 s
+   PASS  macros       15 of 15 items passed, 514 s
+   PASS  power        4 of 4 items passed, 2887 s
+   PASS  ir           2 of 2 items passed, 4040 s
+   figures: power_mw=493.56
+
 Worst ends of the timing sessions' reports:
 
 .. list-table::
