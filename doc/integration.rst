@@ -110,6 +110,6 @@ Views and what is not delivered yet
   ``open_extraction``). These views have not been used at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
   this machine, and the record ``open_extraction`` lists each group's verdict
-  on this layout: every group run passed, and the routing check, gate-level
-  simulation, the rtl check and four checks of the timing group were not
-  run. Open: the size and the mutant bar.
+  on this layout: every group run passed; the routing check and four
+  checks of the timing group were not run, and the rtl check not to the
+  end. Open: the size and the mutant bar.

@@ -167,6 +167,10 @@ its own output folder, the layout of the flow at ``06385b3``:
      - pass: 493.6 mW on the workload at SS, 250.8 mW of it in the SRAMs;
        static drop 1.86% on VDD and on VSS (11.7 mV)
      - 2,887 s, 4,040 s
+   * - gatesim, rtl
+     - gatesim passes (22 of 22 items); the rtl check had not finished when
+       this record was written
+     - 2,138 s
 
 Excerpts of the runs' verdict lines (the notes on scan inputs left out):
 
@@ -191,6 +195,7 @@ Excerpts of the runs' verdict lines (the notes on scan inputs left out):
    PASS  power        4 of 4 items passed, 2887 s
    PASS  ir           2 of 2 items passed, 4040 s
    figures: power_mw=493.56
+   PASS  gatesim      22 of 22 items passed, 2138 s
 
 Worst ends of the timing sessions' reports:
 
@@ -225,8 +230,10 @@ buffer. The hold at FF matches the flow's figure on the open extraction
 (+9.5 ps) within 0.2 ps.
 
 Not run on this layout: the routing check (stopped unfinished after 2 h on
-``ir_columns``), gate-level simulation, the rtl check, and the timing
-group's clocks, sdc, constrained and exceptions checks, for the time they
-take at this size; CI's early sign-off passes the last three on the placed
-DEF. The function checks (lock, design, bench, coverage, mutants) are those
-of the RTL, unchanged since ``9c1da34``, and CI runs them.
+``ir_columns``) and the timing group's clocks, sdc, constrained and
+exceptions checks, for the time they take at this size; CI's early sign-off
+passes the last three on the placed DEF. The rtl check was started beside
+the others and had not finished when this record was written; its verdict
+on this layout is not known. The function checks (lock, design, bench,
+coverage, mutants) are those of the RTL, unchanged since ``9c1da34``, and CI
+runs them on every commit (lock reads N/A there).
