@@ -206,14 +206,14 @@ $(GDS): $(FINAL_DEF) flow/gds.py
 VIEW_DIR := $(BUILD)/views
 views: $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 
-$(STAMPS)/views.sha256: $(FINAL_DB) FORCE
-	$(call stamp,$@,$(FINAL_DB) $(SDC_FILE) flow/views.tcl $(RCX_RULES) flow/extraction.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),"")
+$(STAMPS)/views.sha256: $(FINAL_DB) $(REPORT_DIR)/final_timing.txt FORCE
+	$(call stamp,$@,$(FINAL_DB) $(FINAL_SPEF) $(SDC_FILE) flow/views.tcl $(SLOW_LIB_FILES) $(FAST_LIB_FILES),"")
 
 $(VIEW_DIR)/$(DESIGN_NAME)_fast.lib: $(STAMPS)/views.sha256
 	@mkdir -p $(VIEW_DIR)
-	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL_DB) \
+	VIEW_CORNER=slow VIEW_LIB_FILES="$(SLOW_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) SPEF_IN=$(FINAL_SPEF) INPUT_DB=$(FINAL_DB) \
 	  $(RUN_LAYOUT) flow/views.tcl > $(VIEW_DIR)/slow.log 2>&1 || { tail -20 $(VIEW_DIR)/slow.log; exit 1; }
-	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) INPUT_DB=$(FINAL_DB) \
+	VIEW_CORNER=fast VIEW_LIB_FILES="$(FAST_LIB_FILES)" VIEW_DIR=$(VIEW_DIR) SPEF_IN=$(FINAL_SPEF) INPUT_DB=$(FINAL_DB) \
 	  $(RUN_LAYOUT) flow/views.tcl > $(VIEW_DIR)/fast.log 2>&1 || { tail -20 $(VIEW_DIR)/fast.log; exit 1; }
 
 # POWER SOURCES

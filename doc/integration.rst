@@ -103,11 +103,13 @@ Views and what is not delivered yet
 - ``make views`` writes the LEF abstract, Liberty at the slow and the fast
   corner (each from a session with only that corner loaded, and without the
   driving cell on the inputs), the constraints as read and the SPEF into
-  ``build/views/``. The SPEF and the Liberty come from the layout tool's own
-  extractor, not the open one that sign-off runs (see Clocks). The Liberty
-  gives clock-to-output arcs with the clock tree inside (``sym_out_valid``:
-  536 ps slow, 323 ps fast at the smallest load, views of run
-  ``open_extraction``). These views have not been used at a top level yet.
+  ``build/views/``. The SPEF is the open extraction of the final layout,
+  the one that the final reports and sign-off time (see Clocks), and the
+  Liberty is written on it. The Liberty gives clock-to-output arcs with the
+  clock tree inside (``sym_out_valid``: 538 ps slow, 328 ps fast at the
+  smallest load, views of the layout of run ``open_extraction``; the layout
+  tool's own extraction gave 536 and 323 ps). These views have not been used
+  at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
   this machine, and the record ``open_extraction`` lists each group's verdict
   on this layout: every group run passed; the routing check and four

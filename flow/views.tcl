@@ -6,15 +6,19 @@ foreach lib $::env(VIEW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(INPUT_DB)
-source flow/extraction.tcl
 set corner $::env(VIEW_CORNER)
 set view_dir $::env(VIEW_DIR)
 
 # PARASITICS
-# The slow session extracts, and the fast one reads the same SPEF.
+# The views carry the open extraction of the final layout (SPEF_IN), the
+# wires that the final reports and sign-off time, so that the top level
+# sees the clock arrivals that the block was closed on.
+if {![file exists $::env(SPEF_IN)]} {
+  error "views: no SPEF at $::env(SPEF_IN)"
+}
 set spef $view_dir/$::env(DESIGN_NAME).spef
 if {$corner eq "slow"} {
-  extract_wires $spef
+  file copy -force $::env(SPEF_IN) $spef
 }
 read_spef $spef
 
