@@ -13,3 +13,9 @@ commit, as ``128daa5`` to ``4bb0afe``. The placement of
 the last digit (clk WNS -209.2 ps, TNS -763,670.5 ps, 20,769 failing ends,
 design area 89,665 um2), since every stage runs on pinned cores with a fixed
 thread count.
+
+``signoff.csv`` is generated: ``signoff run signoff/muleta_dpd.toml --record``
+writes it (with ``--only``, the figures of the checks that ran), and a whole
+run's record check holds the main figures within 2% of it. It is committed
+as the sign-off command left it, and renewed the same way after a change
+that moves a figure.
