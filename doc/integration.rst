@@ -112,6 +112,7 @@ Views and what is not delivered yet
   at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
   this machine, and the record ``open_extraction`` lists each group's verdict
-  on this layout: every group run passed; the routing check and four
-  checks of the timing group were not run, and the rtl check not to the
-  end. Open: the size and the mutant bar.
+  on this layout. Every check was started on it. All that apply passed but
+  size and the mutant bar, which are open, and the timing group's clocks,
+  sdc, constrained and exceptions checks, which were stopped unfinished in
+  their port audit (CI's early sign-off passes the last three on the placed DEF).

@@ -141,7 +141,11 @@ Sign-off
 
 Sign-off was run on this layout group by group (the whole run does not
 finish on this machine, run ``first_whole_signoff``), each ``--only`` with
-its own output folder, the layout of the flow at ``06385b3``:
+its own output folder, the layout of the flow at ``06385b3``. The machine was
+then replaced, and the same commit was built again from synthesis (41
+minutes on 8 pinned cores). The final reports of the rebuild repeat the
+figures above to the last digit, design area included. The rtl check ran on
+both builds. The checks marked "rebuild" below ran only on the second.
 
 .. list-table::
    :header-rows: 1
@@ -167,12 +171,44 @@ its own output folder, the layout of the flow at ``06385b3``:
      - pass: 493.6 mW on the workload at SS, 250.8 mW of it in the SRAMs;
        static drop 1.86% on VDD and on VSS (11.7 mV)
      - 2,887 s, 4,040 s
-   * - gatesim, rtl
-     - gatesim passes (22 of 22 items); the rtl check had not finished when
-       this record was written
+   * - gatesim
+     - pass (22 of 22 items)
      - 2,138 s
+   * - rtl
+     - pass (7 of 7 items) with scan_en at 0 and the 16 scan outputs not
+       compared; 17,894 of the 235,026 compare points rest on 20,000 random
+       cycles, not on a proof
+     - 3,833 s; rebuild 4,054 s
+   * - routing, antenna
+     - routing passes (5 of 5 items): no opens among 617,411 nets, no shorts
+       or rule violations, nothing above M7; antenna is N/A, since the kit
+       has no antenna rules
+     - 4,516 s (first build; its log went with the replaced machine, and its
+       net count, checks and time were noted from the report before that)
+   * - lock, design, bench, coverage, mutants, size
+     - lock, design (14 items), bench (15) and coverage (3) pass; mutants
+       open at 25 of 30 over all modules (26 needed) and 14 of 20 control;
+       size open at 540,120 cells, buffers and ties aside, against 234,000;
+       both stand in the pending list
+     - 1,131 s (first build); lock, design and size again on the rebuild,
+       with the same verdicts
+   * - levels, frozen, rebuilt, faults
+     - N/A: no macro is a hardened block, the configuration freezes nothing,
+       lists no rebuilt view and no fault of its own
+     - rebuild
+   * - bench, placement, goals, record
+     - pass; goals 6 of 6 (13.714 cycles a symbol against at most 13.72, die
+       450.198 x 321.570 um, 144,770 um2); record is N/A in a partial run,
+       which only writes its figures to ``runs/signoff.csv``
+     - rebuild, 105 s, 156 s
+   * - clocks, sdc, constrained, exceptions, corners, parasitics
+     - corners (11 items) and parasitics (3) pass, with the note that one set
+       of RC rules serves the slow and the fast corner; clocks, sdc,
+       constrained and exceptions did not finish (see below)
+     - rebuild, 7,506 s; stopped after 3 h 48 min
 
-Excerpts of the runs' verdict lines (the notes on scan inputs left out):
+Excerpts of the runs' verdict lines (the notes on scan inputs left out; the
+lines from rtl on are the rebuild's):
 
 .. code-block:: text
 
@@ -196,6 +232,17 @@ Excerpts of the runs' verdict lines (the notes on scan inputs left out):
    PASS  ir           2 of 2 items passed, 4040 s
    figures: power_mw=493.56
    PASS  gatesim      22 of 22 items passed, 2138 s
+   PASS  rtl          7 of 7 items passed, 4054 s
+           note: compared only with scan_en = 0
+           note: not a full proof: 17894 of 235026 compare points rest on 20000 random cycles (...)
+   OPEN  size         1 of 2 items passed, 141 s
+           fail cells: 5.4012e+05 cells (at most 2.34e+05), buffers and ties aside; 156000 planned
+   PASS  placement    4 of 4 items passed, 156 s
+   PASS  goals        6 of 6 items passed, 0 s
+           note: the design's goal.claimed (13.714) is not judged; this run gives 13.714
+   PASS  parasitics   3 of 3 items passed, 7502 s
+   PASS  corners      11 of 11 items passed, 7506 s
+           note: one set of RC rules serves the slow and the fast corner
 
 Worst ends of the timing sessions' reports:
 
@@ -229,11 +276,20 @@ Slew, capacitance and fanout met their limits in both modes at every corner
 buffer. The hold at FF matches the flow's figure on the open extraction
 (+9.5 ps) within 0.2 ps.
 
-Not run on this layout: the routing check (stopped unfinished after 2 h on
-``ir_columns``) and the timing group's clocks, sdc, constrained and
-exceptions checks, for the time they take at this size; CI's early sign-off
-passes the last three on the placed DEF. The rtl check was started beside
-the others and had not finished when this record was written; its verdict
-on this layout is not known. The function checks (lock, design, bench,
-coverage, mutants) are those of the RTL, unchanged since ``9c1da34``, and CI
-runs them on every commit (lock reads N/A there).
+The timing group's last four checks wait for an audit of the constraints
+on the routed layout, one session for each mode at SS, run one after the
+other. It traces every port on its own, before and after the exceptions
+are applied. The functional mode's audit started 2 h 4 min into the run.
+Its first pass ended 78 minutes later (from 1.5 s a port alone on the
+machine to 9 s while CI's dry run shared it), and its second had reached
+206 of the 1,228 ports after 26 more minutes, about 7.5 s a port, when the
+run was stopped. The shift mode's audit had not started.
+At that rate each mode's audit needs about 4 hours, so these four checks
+need a run of about 10 hours on this layout. CI's early sign-off passes
+sdc, constrained and exceptions on the placed DEF at every landing, and the
+flow's own clock report gives the insertion and port-register figures
+above, but neither is the clocks check on the routed layout.
+
+Every other check of the configuration has now been run on this layout,
+each in a group of its own. The whole run in one process, whose record
+check compares the figures with ``runs/signoff.csv``, has not been made.
