@@ -34,7 +34,7 @@ $(shell mkdir -p "$$(readlink -m $(BUILD))")
 .PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest ir-rank \
         power-sources check-power-sources picture layout-picture grid-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
-        ci model signoff-function early signoff
+        ci model signoff-function early signoff signoff-modes
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -355,6 +355,24 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) -s four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole
+
+# The timing checks whose audit is the longest part of a whole run, one
+# process a mode side by side, each on a copy of the configuration that keeps
+# that mode alone. Partial runs, no sign-off: they measure these checks on the
+# final layout where the whole run does not fit the machine (pending row
+# whole_signoff).
+MODE_CHECKS := clocks,sdc,constrained,exceptions
+MODES := func shift
+signoff-modes: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
+	@mkdir -p $(BUILD)/signoff-config
+	@for mode in $(MODES); do \
+	  python3 scripts/signoff_mode_config.py $(SIGNOFF_CONFIG) $$mode $(BUILD)/signoff-config/$(DESIGN_NAME).$$mode.toml || exit 1; \
+	done
+	@pids=; for mode in $(MODES); do \
+	  signoff run $(BUILD)/signoff-config/$(DESIGN_NAME).$$mode.toml --only $(MODE_CHECKS) -j 2 \
+	    --out $(BUILD)/signoff/mode_$$mode > $(BUILD)/signoff-config/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for mode in $(MODES); do echo "== $$mode"; cat $(BUILD)/signoff-config/$$mode.log; done; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
