@@ -113,6 +113,8 @@ Views and what is not delivered yet
 - The block is not signed off. The whole sign-off run does not finish on
   this machine, and the record ``open_extraction`` lists each group's verdict
   on this layout. Every check was started on it. All that apply passed but
-  size and the mutant bar, which are open, and the timing group's clocks,
-  sdc, constrained and exceptions checks, which were stopped unfinished in
-  their port audit (CI's early sign-off passes the last three on the placed DEF).
+  size and the mutant bar, which are open. The timing group's clocks, sdc,
+  constrained and exceptions checks ran later in one process a mode (record
+  ``timing_audit_by_mode``): clocks and exceptions pass, and sdc and
+  constrained pass all but the items that compare the two modes, which
+  CI's early sign-off passes with both modes on the placed DEF.

@@ -290,6 +290,9 @@ sdc, constrained and exceptions on the placed DEF at every landing, and the
 flow's own clock report gives the insertion and port-register figures
 above, but neither is the clocks check on the routed layout.
 
+(Later, run ``timing_audit_by_mode`` ran these four checks on this layout
+in one process a mode: each audit took about 2 hours without other load.)
+
 Every other check of the configuration has now been run on this layout,
 each in a group of its own. The whole run in one process, whose record
 check compares the figures with ``runs/signoff.csv``, has not been made.

@@ -30,3 +30,4 @@ ir_columns_signoff,ir_columns layout timed by sign-off (SS setup; FF hold),final
 port_nets_held,trial of the flow of d3ab03a with port nets held and a 25 ps hold margin on scan hops (not adopted; SLVT 27.0%),final,3.1,0.0,10.1,,0,
 open_extraction,06385b3 on RTL 9c1da34 (SS setup; hold at both corners; open extraction),final,3.2,0.0,9.5,53,0,90111
 open_extraction_signoff,open_extraction layout timed by sign-off (SS setup; FF hold),final,3.5,0.0,9.7,,0,90111
+timing_audit_by_mode,ab7cd66 (open_extraction layout rebuilt; clocks sdc constrained exceptions one process a mode; no flow figures),final,,,,,,90111

@@ -2,8 +2,9 @@ include = ["signoff/muleta_dpd.limits.toml", "signoff/muleta_dpd.power.toml"]
 design = "design.json"
 # Each tool run may take 6 hours (6 times the default hour): on the routed
 # layout, the audit of the constraints traces each of the 1,228 ports in its
-# own timer search, before and after the exceptions, about 4 hours a mode on
-# this machine (run open_extraction).
+# own timer search, before and after the exceptions, about 2 hours a mode on
+# this machine without other load (run timing_audit_by_mode) and about twice
+# that beside CI (run open_extraction).
 patience = 6
 # axi_clk is clk divided by 2 outside the block, with rising edges aligned
 related_clocks = [["clk", "axi_clk"]]
