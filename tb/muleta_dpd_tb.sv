@@ -160,6 +160,7 @@ module muleta_dpd_tb;
 
   tb_symbol_source u_source (
     .clk,
+    .cycle,
     .in_reset (low_sampled),
     .valid    (sym_in_valid),
     .data     (sym_in_data),
@@ -661,6 +662,142 @@ module muleta_dpd_tb;
     end
     wait_received(out_words.size());
     wait_idle(1'b0, 20000);
+    check_counts();
+  endtask
+
+  // ENABLE CHANGES AGAINST WINDOW STARTS AND SWITCH ENDS
+
+  // These checks send zero symbols, which leave as their flags alone whether a window predistorts them or the
+  // bypass moves them, and run one pass, so that a window costs about 2,200 cycles.
+  task automatic send_zeros(int count);
+    for (int i = 0; i < count; i++) begin
+      u_sink.expect_word({4'(i + 1), 28'h0});
+      u_source.push({8'(i + 1), 24'h0}, 0);
+    end
+  endtask
+
+  // Waits until STATUS reads the given value and every expected symbol has left, and returns the last STATUS.
+  task automatic await_state(logic [31:0] want, int cycles, output logic [31:0] status);
+    longint limit = cycle + cycles;
+    forever begin
+      read_status(status);
+      if ((status == want && u_sink.expected.size() == 0) || cycle > limit)
+        return;
+      tick(16);
+    end
+  endtask
+
+  // A failed check leaves the block hung, so a core reset clears it and the checks after it still run.
+  task automatic restart_core();
+    core_reset_begin();
+    tick();
+    u_source.abort();
+    u_sink.expected.delete();
+    tick();
+    core_reset_end();
+    wait_core_ready();
+    write_reg(PASSES, 32'h1);
+  endtask
+
+  // CTRL.enable cleared 0 to 6 edges after a lone symbol is taken, while the loader opens its window
+  task automatic clear_enable_at_window_start();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      cleared;
+    for (int delay = 0; delay <= 6; delay++) begin
+      set_enable(1'b1);
+      u_axi.step();
+      u_sink.expect_word({4'(delay + 1), 28'h0});
+      u_source.push({8'(delay + 1), 24'h0}, delay % 2);
+      repeat (delay / 2 + 1 + delay % 2) u_axi.step();
+      write_reg(CTRL, 32'h0);
+      cleared = u_axi.offer_cycle;
+
+      await_state(idle_status(1'b0), 4000, status);
+      if (status != idle_status(1'b0) || u_sink.expected.size() != 0) begin
+        read_reg(CTRL, value);
+        error({$sformatf("lone symbol taken at edge %0d, CTRL.enable cleared from edge %0d: ", u_source.stamps[$],
+                         cleared),
+               $sformatf("not idle in bypass 4000 cycles later, STATUS %08h, CTRL %08h, the symbol %0s", status, value,
+                         (u_sink.expected.size() != 0) ? "never left" : "left")});
+        restart_core();
+        break;
+      end
+    end
+  endtask
+
+  // CTRL.enable set while bypass symbols flow and cleared just after its response, as the switch to predistortion
+  // ends and the loader opens a window for the symbols that waited
+  task automatic toggle_enable_in_bypass();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      response;
+    longint      cleared;
+    for (int delay = 0; delay <= 2; delay++) begin
+      send_zeros(40);
+      tick(10);
+      write_reg(CTRL, 32'h1);
+      response = u_axi.b_cycle;
+      repeat (delay) u_axi.step();
+      write_reg(CTRL, 32'h0);
+      cleared = u_axi.offer_cycle;
+
+      await_state(idle_status(1'b0), 4000, status);
+      if (status != idle_status(1'b0) || u_sink.expected.size() != 0) begin
+        read_reg(CTRL, value);
+        error({$sformatf("CTRL.enable set in bypass with the response at edge %0d, cleared from edge %0d: ", response,
+                         cleared),
+               $sformatf("not idle in bypass 4000 cycles later, STATUS %08h, CTRL %08h, %0d of 40 symbols never left",
+                         status, value, u_sink.expected.size())});
+        restart_core();
+        break;
+      end
+    end
+  endtask
+
+  // CTRL.enable set again as the switch to bypass ends. With the sink always ready a window's symbols leave on
+  // consecutive edges and the switch ends about when the last one leaves, so the write is taken 3 to 0 edges
+  // before that. AXI handshakes fall on every other clk edge, and windows of 26 and 27 symbols put both phases
+  // of the switch against them.
+  task automatic set_enable_as_switch_ends();
+    logic [31:0] status;
+    logic [31:0] value;
+    longint      last_out;
+    longint      taken;
+    set_enable(1'b1);
+    for (int trial = 0; trial < 4; trial++) begin
+      int count = 26 + trial / 2;
+      send_zeros(count);
+      wait_sent();
+      tick(40);
+      write_reg(CTRL, 32'h0);
+      wait_received(u_sink.received - out_base + 1, 4000);
+      last_out = u_sink.stamps[$] + count - 1;
+      while (cycle + 2 < last_out - 3 + 2 * (trial % 2))
+        u_axi.step();
+      write_reg(CTRL, 32'h1);
+      taken = u_axi.aw_cycle;
+
+      await_state(idle_status(1'b1), 1000, status);
+      if (status != idle_status(1'b1)) begin
+        read_reg(CTRL, value);
+        error({$sformatf("CTRL.enable set at edge %0d as the switch to bypass ended (last symbol out at %0d): ", taken,
+                         u_sink.stamps[$]),
+               $sformatf("not idle in predistortion 1000 cycles later, STATUS %08h, CTRL %08h", status, value)});
+        restart_core();
+        return;
+      end
+    end
+    write_reg(CTRL, 32'h0);
+    wait_idle(1'b0, 4000);
+  endtask
+
+  task automatic test_enable_meetings();
+    u_sink.ready_percent = 100;
+    write_reg(PASSES, 32'h1);
+    clear_enable_at_window_start();
+    toggle_enable_in_bypass();
+    set_enable_as_switch_ends();
     check_counts();
   endtask
 
@@ -1434,6 +1571,59 @@ module muleta_dpd_tb;
       check_reg(TAP_H + 4, 32'h0);
     end
 
+    // A read of ID and a write of TAP_C[5] taken together at H0 + 3 to H0 + 8, the write held behind the read.
+    // One taken by H0 + 7 meets core ready low. The reset phase alternates so that the AXI edges meet every clk
+    // edge.
+    for (int edge_after = 3; edge_after <= 8; edge_after++) begin
+      logic [31:0] tap = 32'h0123_0450 + 32'(edge_after);
+      longint      write_taken;
+      longint      read_taken;
+      u_axi.step();
+      tick(edge_after % 2);
+      one_edge_reset();
+      tick();
+      while (cycle < h0 + edge_after - 2)
+        tick();
+      raw_access(1'b1, TAP_C + 20, tap, 4'hf, 1'b1, ID);
+      write_taken = ((u_axi.aw_cycle > u_axi.w_cycle) ? u_axi.aw_cycle : u_axi.w_cycle) - h0;
+      read_taken = u_axi.ar_cycle - h0;
+      write_resp = u_axi.got_write_resp;
+      read_resp = u_axi.got_read_resp;
+      if (read_taken <= 7 && read_resp !== SLVERR)
+        error($sformatf("ID read taken at H0 + %0d answered %s at H0 + %0d", read_taken, resp_name(read_resp),
+                        u_axi.r_cycle - h0));
+      else if (u_axi.got_read_data !== ((read_resp === OKAY) ? ID_VALUE : 32'h0))
+        error($sformatf("ID read answered %s returned %08h", resp_name(read_resp), u_axi.got_read_data));
+      if (write_taken <= 7 && write_resp !== SLVERR)
+        error($sformatf("TAP_C[5] write taken at H0 + %0d behind a read answered %s at H0 + %0d", write_taken,
+                        resp_name(write_resp), u_axi.b_cycle - h0));
+      wait_core_ready();
+      read_reg(TAP_C + 20, value);
+      if (value !== ((write_taken > 7 && write_resp === OKAY) ? tap : 32'h0))
+        error($sformatf("TAP_C[5] reads %08h after its write taken at H0 + %0d was answered %s", value, write_taken,
+                        resp_name(write_resp)));
+    end
+
+    // rst_n while a read waits in the slave behind an unaccepted response
+    for (int k = 1; k <= 5; k++) begin
+      handshakes = u_axi.ar_count;
+      fork
+        u_axi.read_behind(ID, ID, 16);
+        begin
+          while (u_axi.ar_count < handshakes + 2)
+            tick();
+          while (cycle < u_axi.ar_cycle + k)
+            tick();
+          one_edge_reset();
+        end
+      join
+      if (u_axi.got_second_resp !== SLVERR || u_axi.got_second_data !== 32'h0)
+        error($sformatf("ID read taken at E0 - %0d behind a held response answered %s with %08h at E0 + %0d",
+                        e0 - u_axi.ar_cycle, resp_name(u_axi.got_second_resp), u_axi.got_second_data,
+                        u_axi.r_cycle - e0));
+      wait_core_ready();
+    end
+
     // rst_n against transfers at sym_out
     load_case("bypass");
     reset_stalled_output(100, 40, 1'b0, 1);
@@ -1462,7 +1652,7 @@ module muleta_dpd_tb;
     case (test)
       "workload":       watchdog = 70000;
       "bypass":         watchdog = 20000;
-      "enable":         watchdog = 50000;
+      "enable":         watchdog = 60000;
       "flush":          watchdog = 40000;
       "reset":          watchdog = 60000;
       "axi_reset":      watchdog = 40000;
@@ -1500,6 +1690,7 @@ module muleta_dpd_tb;
     wait (started);
     if (test == "enable") begin
       test_enable();
+      test_enable_meetings();
       close_test();
       finish_bench();
     end

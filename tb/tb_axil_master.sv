@@ -31,7 +31,7 @@ module tb_axil_master (
   bit     started = 1'b0;              // the first axi_rst_n has acted
 
   // clk cycle of the last handshakes, responses and offers
-  longint aw_cycle, ar_cycle, b_cycle, r_cycle, offer_cycle;
+  longint aw_cycle, w_cycle, ar_cycle, b_cycle, r_cycle, offer_cycle;
   int     ar_count = 0;
   int     aw_count = 0;
 
@@ -250,6 +250,7 @@ module tb_axil_master (
         w_open  = 1'b0;
         wvalid  = 1'b0;
         w_done  = 1'b1;
+        w_cycle = cycle;
       end
       if (ar_open) begin
         ar_open  = 1'b0;
@@ -344,6 +345,75 @@ module tb_axil_master (
         return;
       end
     end
+  endtask
+
+  // READ BEHIND A HELD RESPONSE
+
+  logic [1:0]  got_second_resp;
+  logic [31:0] got_second_data;
+
+  // Offers a second read once the first one's data shows and keeps rready low until the given number of
+  // axi_clk cycles after the second is taken. The first answer lands in got_read_*, the second in got_second_*,
+  // and ar_cycle and r_cycle belong to the second.
+  task automatic read_behind(logic [11:0] first_addr, logic [11:0] second_addr, int hold);
+    int steps = 0;
+
+    got_read_resp   = 2'bxx;
+    got_read_data   = 'x;
+    got_second_resp = 2'bxx;
+    got_second_data = 'x;
+    rready          = 1'b0;
+    if (!(axi_clk && !clk))
+      step();
+
+    // first read, answered and left waiting
+    arvalid = 1'b1;
+    araddr  = first_addr;
+    while (!arready && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+    step();
+    arvalid = 1'b0;
+    ar_count++;
+    while (!rvalid && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+
+    // second read
+    arvalid = 1'b1;
+    araddr  = second_addr;
+    while (!arready && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+    step();
+    arvalid  = 1'b0;
+    ar_cycle = cycle;
+    ar_count++;
+    repeat (hold) step();
+
+    // both answers in turn
+    got_read_resp = rresp;
+    got_read_data = rdata;
+    rready = 1'b1;
+    step();
+    rready = 1'b0;
+    while (!rvalid && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+    r_cycle         = cycle;
+    got_second_resp = rresp;
+    got_second_data = rdata;
+    rready = 1'b1;
+    step();
+    rready = 1'b0;
+
+    if (steps >= timeout_steps)
+      error($sformatf("reads of %s and %s behind a held response not finished within %0d axi_clk cycles",
+                      reg_name(first_addr), reg_name(second_addr), timeout_steps));
   endtask
 
   // PROTOCOL CHECKS

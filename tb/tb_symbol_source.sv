@@ -2,6 +2,7 @@
 
 module tb_symbol_source (
   input  logic        clk,
+  input  longint      cycle,
   input  logic        in_reset,         // input side in reset, E0 through H0 - 1
   output logic        valid,
   output logic [31:0] data,
@@ -11,6 +12,7 @@ module tb_symbol_source (
   logic [31:0] words[$];
   int          gaps[$];                 // idle cycles ahead of each word
   int          sent = 0;
+  longint      stamps[$];               // clk edge of each transfer
   bit          fire = 1'b0;             // transfer at the coming edge
   longint      refused = 0;             // cycles offered and not taken
   bit          started = 1'b0;          // the first reset has reached sym_in
@@ -58,6 +60,8 @@ module tb_symbol_source (
       end
     end
     fire = valid && ready;
+    if (fire)
+      stamps.push_back(cycle + 1);
     if (valid && !ready)
       refused++;
   end
