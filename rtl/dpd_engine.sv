@@ -10,6 +10,7 @@ module dpd_engine (
   input  logic [5:0]   load_row,
   input  logic [27:0]  load_word,
   input  logic         load_done,
+  input  logic         load_drop,
   input  logic [5:0]   load_count,
   output logic         drain_ready,
   output logic [5:0]   drain_count,
@@ -161,6 +162,9 @@ module dpd_engine (
       load_cnt <= '0;
     end
     else begin
+      if (load_drop) begin
+        load_started <= 1'b0;
+      end
       if (load_we) begin
         load_started <= 1'b1;
       end

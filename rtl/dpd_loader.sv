@@ -16,6 +16,7 @@ module dpd_loader #(
   output logic [5:0]         load_row,
   output logic [27:0]        load_word,
   output logic [ENGINES-1:0] load_done,
+  output logic [ENGINES-1:0] load_drop,     // guard-only window dropped
   output logic [5:0]         load_count,
   output logic               busy,
   output logic               flushing,
@@ -52,7 +53,8 @@ module dpd_loader #(
   assign centre = (row >= 6'd4) && (row <= 6'd59);
 
   // A fresh window that has not yet taken its first symbol is dropped, so a
-  // window with no real centre symbol never reaches an engine.
+  // window with no real centre symbol never reaches an engine. load_drop
+  // tells the engine that took its guard rows, which else stays busy.
   assign abandon = (state == FILL) && (row == 6'd4) && (flushing || stop);
 
   assign take = (state == FILL) && !abandon && !flushing && !flush && !stop && in_valid;
@@ -84,9 +86,11 @@ module dpd_loader #(
       flushing <= 1'b0;
       load_we <= '0;
       load_done <= '0;
+      load_drop <= '0;
     end else begin
       load_we <= '0;
       load_done <= '0;
+      load_drop <= '0;
       if (flush && state != IDLE)
         flushing <= 1'b1;
 
@@ -118,6 +122,7 @@ module dpd_loader #(
           if (abandon) begin
             state <= IDLE;
             flushing <= 1'b0;
+            load_drop[engine] <= 1'b1;
           end else if (take || pad) begin
             load_we[engine] <= 1'b1;
             row <= row + 6'd1;
@@ -176,6 +181,6 @@ module dpd_loader #(
   end
 
   assign busy = (state != IDLE) || flushing;
-  assign clock_enable = busy || (|load_we) || (|load_done) || flush || (mode && in_valid);
+  assign clock_enable = busy || (|load_we) || (|load_done) || (|load_drop) || flush || (mode && in_valid);
 
 endmodule

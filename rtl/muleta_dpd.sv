@@ -135,6 +135,7 @@ module muleta_dpd #(
   logic [5:0]         load_row;
   logic [27:0]        load_word;
   logic [ENGINES-1:0] load_done;
+  logic [ENGINES-1:0] load_drop;
   logic [5:0]         load_count;
 
   dpd_clock_gate u_cg_loader (
@@ -158,6 +159,7 @@ module muleta_dpd #(
     .load_row     (load_row),
     .load_word    (load_word),
     .load_done    (load_done),
+    .load_drop    (load_drop),
     .load_count   (load_count),
     .busy         (loader_busy),
     .flushing     (loader_flushing),
@@ -184,7 +186,7 @@ module muleta_dpd #(
 
     dpd_clock_gate u_cg_engine (
       .clk     (clk),
-      .enable  (engine_busy[e] || load_we[e] || load_done[e] || drain_re[e] || drain_done[e]
+      .enable  (engine_busy[e] || load_we[e] || load_done[e] || load_drop[e] || drain_re[e] || drain_done[e]
                 || table_we || table_active[e] || force_open),
       .scan_en (scan_en),
       .gclk    (engine_gclk)
@@ -201,6 +203,7 @@ module muleta_dpd #(
       .load_row    (load_row),
       .load_word   (load_word),
       .load_done   (load_done[e]),
+      .load_drop   (load_drop[e]),
       .load_count  (load_count),
       .drain_ready (drain_ready[e]),
       .drain_count (drain_count[e*6 +: 6]),
