@@ -82,6 +82,7 @@ module dpd_regfile #(
   logic        guarded;
   logic        refused;
   logic        table_read;
+  logic        ctrl_write;
   logic [31:0] read_value;
   logic [31:0] status_value;
   logic [63:0] table_word;
@@ -116,6 +117,7 @@ module dpd_regfile #(
   assign read_only = hit_status || hit_id || hit_in_count || hit_out_count;
   assign guarded = hit_passes || hit_tap_h || hit_tap_c || hit_table_d;
   assign table_read = !request_write && (hit_table_g || hit_table_d);
+  assign ctrl_write = core_ready && step == DECODE && !refused && request_write && hit_ctrl;
 
   always_comb begin
     refused = !known;
@@ -283,7 +285,8 @@ module dpd_regfile #(
       // MODE SWITCH
       // The mode switches once the loader, the engines and the drain have
       // stayed empty long enough for every status flop to have caught up.
-      if (switching && quiet_cycles == 3'd7) begin
+      // It waits out a CTRL write, whose new enable it would else overwrite.
+      if (switching && quiet_cycles == 3'd7 && !ctrl_write) begin
         mode <= enable;
         switching <= 1'b0;
       end
