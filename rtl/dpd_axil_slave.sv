@@ -44,6 +44,8 @@ module dpd_axil_slave (
   logic [31:0] write_data;
   logic [3:0]  write_strobe;
   logic        write_first;       // the write was complete before the read came
+  logic        read_refused;      // met core ready low while held
+  logic        write_refused;
 
   logic        read_take;
   logic        address_take;
@@ -58,6 +60,7 @@ module dpd_axil_slave (
   logic        write_answered;
   logic        answer_now;
   logic        refuse_now;
+  logic        go_refused;
 
   // Ready and valid stay low for one cycle after the reset input rises.
   always_ff @(posedge axi_clk) begin
@@ -75,9 +78,11 @@ module dpd_axil_slave (
   assign write_go = !request && write_complete && !read_go;
 
   // A request that the register file answers, or that meets core ready low,
-  // leaves with a response.
+  // leaves with a response. An access held at any edge with core ready low
+  // is refused when its turn comes and never reaches the register file.
   assign answer_now = request && answer && core_ready;
-  assign refuse_now = (request && !core_ready) || ((read_go || write_go) && !core_ready);
+  assign go_refused = read_go ? read_refused : write_refused;
+  assign refuse_now = (request && !core_ready) || ((read_go || write_go) && (!core_ready || go_refused));
   assign read_answered = (answer_now || refuse_now) && (request ? !request_write : read_go);
   assign write_answered = (answer_now || refuse_now) && (request ? request_write : write_go);
 
@@ -97,6 +102,8 @@ module dpd_axil_slave (
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_first <= 1'b0;
+      read_refused <= 1'b0;
+      write_refused <= 1'b0;
       request <= 1'b0;
     end else begin
       read_held <= read_held_next;
@@ -106,8 +113,10 @@ module dpd_axil_slave (
       s_axil_awready <= !address_held_next;
       s_axil_wready <= !data_held_next;
       write_first <= address_held_next && data_held_next && (write_first || !read_held_next);
+      read_refused <= read_held_next && (!core_ready || (read_refused && !read_answered));
+      write_refused <= address_held_next && data_held_next && (!core_ready || (write_refused && !write_answered));
 
-      if (!request && (read_go || write_go) && core_ready && !engaged)
+      if (!request && (read_go || write_go) && core_ready && !go_refused && !engaged)
         request <= 1'b1;
       else if (answer_now || refuse_now)
         request <= 1'b0;
