@@ -672,7 +672,7 @@ module muleta_dpd_tb;
   task automatic send_zeros(int count);
     for (int i = 0; i < count; i++) begin
       u_sink.expect_word({4'(i + 1), 28'h0});
-      u_source.push({8'(i + 1), 24'h0}, 0);
+      u_source.push({4'h0, 4'(i + 1), 24'h0}, 0);
     end
   endtask
 
@@ -819,6 +819,78 @@ module muleta_dpd_tb;
     tick(300);
     write_reg(CTRL, 32'h0);
     wait_idle(1'b0, 20000);
+    check_counts();
+  endtask
+
+  // FLUSHES AGAINST WINDOW STARTS
+
+  // A flush taken about 100 edges after 100 symbols start at the full rate leaves some of them in the input FIFO,
+  // and the loader opens a fresh window for them a few tens of edges after the flush's response. The second write
+  // is offered 24 to 32 edges after that response, on both clk phases.
+  task automatic flush_then_write(int trial, logic [31:0] second, output longint response, output longint offered);
+    longint start;
+    set_enable(1'b1);
+    u_axi.step();
+    tick(trial % 2);
+    start = cycle;
+    send_zeros(100);
+    while (cycle < start + 100)
+      tick();
+    write_reg(CTRL, 32'h3);
+    response = u_axi.b_cycle;
+    while (cycle < response + 24 + 2 * (trial / 2))
+      u_axi.step();
+    write_reg(CTRL, second);
+    offered = u_axi.offer_cycle;
+  endtask
+
+  // CTRL.enable cleared as the loader opens a window for the symbols that a flush left waiting
+  task automatic clear_enable_after_flush();
+    logic [31:0] status;
+    longint      response;
+    longint      offered;
+    for (int trial = 0; trial < 10; trial++) begin
+      flush_then_write(trial, 32'h0, response, offered);
+      await_state(idle_status(1'b0), 4000, status);
+      if (status != idle_status(1'b0) || u_sink.expected.size() != 0) begin
+        error({$sformatf("flush answered at edge %0d, CTRL.enable cleared from edge %0d: ", response, offered),
+               $sformatf("not idle in bypass 4000 cycles later, STATUS %08h, %0d of 100 symbols never left", status,
+                         u_sink.expected.size())});
+        restart_core();
+        break;
+      end
+    end
+  endtask
+
+  // A second flush that meets the loader's fresh window while it holds only its guards drops that window. Once the
+  // stream has ended and drained, no engine may still show busy.
+  task automatic flush_again_after_flush();
+    logic [31:0] status;
+    longint      response;
+    longint      offered;
+    for (int trial = 0; trial < 10; trial++) begin
+      flush_then_write(trial, 32'h3, response, offered);
+      tick(100);
+      flush();
+      await_state(idle_status(1'b1), 3000, status);
+      if (status != idle_status(1'b1) || u_sink.expected.size() != 0) begin
+        error({$sformatf("flush answered at edge %0d, flushed again from edge %0d: ", response, offered),
+               $sformatf("STATUS %08h (engines busy %04b) 3000 cycles after the last flush, %0d of 100 symbols ",
+                         status, status[11:8], u_sink.expected.size()),
+               "never left"});
+        restart_core();
+        break;
+      end
+    end
+    write_reg(CTRL, 32'h0);
+    wait_idle(1'b0, 4000);
+  endtask
+
+  task automatic test_flush_meetings();
+    u_sink.ready_percent = 100;
+    write_reg(PASSES, 32'h1);
+    clear_enable_after_flush();
+    flush_again_after_flush();
     check_counts();
   endtask
 
@@ -1624,6 +1696,62 @@ module muleta_dpd_tb;
       wait_core_ready();
     end
 
+    // rst_n while a write waits in the slave behind an unaccepted response
+    for (int k = 1; k <= 5; k++) begin
+      longint taken;
+      handshakes = u_axi.aw_count;
+      fork
+        u_axi.write_behind(TAP_H + 24, 32'h0321_0654, TAP_C + 24, 32'h0456_0789, 16);
+        begin
+          while (u_axi.aw_count == handshakes)
+            tick();
+          taken = (u_axi.aw_cycle > u_axi.w_cycle) ? u_axi.aw_cycle : u_axi.w_cycle;
+          while (cycle < taken + k)
+            tick();
+          one_edge_reset();
+        end
+      join
+      if (u_axi.got_second_resp !== SLVERR)
+        error($sformatf("TAP_C[6] write taken at E0 - %0d behind a held response answered %s at E0 + %0d", e0 - taken,
+                        resp_name(u_axi.got_second_resp), u_axi.b_cycle - e0));
+      wait_core_ready();
+      read_reg(TAP_C + 24, value);
+      if (value !== 32'h0)
+        error($sformatf("TAP_C[6] reads %08h after its write taken at E0 - %0d behind a held response", value,
+                        e0 - taken));
+    end
+
+    // AW and W taken on different edges around the rise of core ready
+    // The later handshake decides. One at H0 + 8 may get either answer, provided that the register agrees with it.
+    for (int trial = 0; trial < 16; trial++) begin
+      int          start = (trial < 8) ? 3 : 5;
+      int          apart = 1 + trial[2];
+      bit          address_first = trial[1];
+      logic [31:0] tap = 32'h0234_0560 + 32'(trial);
+      longint      aw_taken;
+      longint      w_taken;
+      longint      taken;
+      u_axi.step();
+      tick(trial % 2);
+      one_edge_reset();
+      tick();
+      while (cycle < h0 + start - 2)
+        tick();
+      raw_access(1'b1, TAP_C + 24, tap, 4'hf, 1'b0, '0, address_first ? 0 : apart, address_first ? apart : 0);
+      aw_taken = u_axi.aw_cycle - h0;
+      w_taken = u_axi.w_cycle - h0;
+      taken = (aw_taken > w_taken) ? aw_taken : w_taken;
+      write_resp = u_axi.got_write_resp;
+      if ((taken <= 7 && write_resp !== SLVERR) || (taken >= 9 && write_resp !== OKAY))
+        error($sformatf("TAP_C[6] write with AW taken at H0 + %0d and W at H0 + %0d answered %s at H0 + %0d",
+                        aw_taken, w_taken, resp_name(write_resp), u_axi.b_cycle - h0));
+      wait_core_ready();
+      read_reg(TAP_C + 24, value);
+      if (value !== ((write_resp === OKAY) ? tap : 32'h0))
+        error($sformatf("TAP_C[6] reads %08h after its write with AW taken at H0 + %0d and W at H0 + %0d answered %s",
+                        value, aw_taken, w_taken, resp_name(write_resp)));
+    end
+
     // rst_n against transfers at sym_out
     load_case("bypass");
     reset_stalled_output(100, 40, 1'b0, 1);
@@ -1653,7 +1781,7 @@ module muleta_dpd_tb;
       "workload":       watchdog = 70000;
       "bypass":         watchdog = 20000;
       "enable":         watchdog = 60000;
-      "flush":          watchdog = 40000;
+      "flush":          watchdog = 90000;
       "reset":          watchdog = 60000;
       "axi_reset":      watchdog = 40000;
       "config":         watchdog = 40000;
@@ -1700,6 +1828,7 @@ module muleta_dpd_tb;
     wait (started);
     if (test == "flush") begin
       test_flush();
+      test_flush_meetings();
       close_test();
       finish_bench();
     end

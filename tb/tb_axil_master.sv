@@ -416,6 +416,80 @@ module tb_axil_master (
                       reg_name(first_addr), reg_name(second_addr), timeout_steps));
   endtask
 
+  // WRITE BEHIND A HELD RESPONSE
+
+  // Offers a second write once the first one's response shows and keeps bready low until the given number of
+  // axi_clk cycles after both halves of the second are taken. The first answer lands in got_write_resp, the second
+  // in got_second_resp, and aw_cycle, w_cycle and b_cycle belong to the second.
+  task automatic write_behind(logic [11:0] first_addr, logic [31:0] first_data, logic [11:0] second_addr,
+                              logic [31:0] second_data, int hold);
+    int steps = 0;
+
+    got_write_resp  = 2'bxx;
+    got_second_resp = 2'bxx;
+    bready          = 1'b0;
+    if (!(axi_clk && !clk))
+      step();
+
+    // first write, answered and left waiting
+    offer_write(first_addr, first_data, steps);
+    while (!bvalid && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+
+    // second write
+    offer_write(second_addr, second_data, steps);
+    aw_count++;
+    repeat (hold) step();
+
+    // both answers in turn
+    got_write_resp = bresp;
+    bready = 1'b1;
+    step();
+    bready = 1'b0;
+    while (!bvalid && steps < timeout_steps) begin
+      step();
+      steps++;
+    end
+    b_cycle         = cycle;
+    got_second_resp = bresp;
+    bready = 1'b1;
+    step();
+    bready = 1'b0;
+
+    if (steps >= timeout_steps)
+      error($sformatf("writes of %s and %s behind a held response not finished within %0d axi_clk cycles",
+                      reg_name(first_addr), reg_name(second_addr), timeout_steps));
+  endtask
+
+  // AW and W offered together, each dropped after its own handshake
+  task automatic offer_write(logic [11:0] addr, logic [31:0] data, inout int steps);
+    bit aw_taken;
+    bit w_taken;
+    awvalid = 1'b1;
+    awaddr  = addr;
+    wvalid  = 1'b1;
+    wdata   = data;
+    wstrb   = 4'hf;
+    while ((awvalid || wvalid) && steps < timeout_steps) begin
+      aw_taken = awvalid && awready;
+      w_taken  = wvalid && wready;
+      step();
+      steps++;
+      if (aw_taken) begin
+        awvalid  = 1'b0;
+        aw_cycle = cycle;
+      end
+      if (w_taken) begin
+        wvalid = 1'b0;
+        w_cycle = cycle;
+      end
+    end
+    awvalid = 1'b0;
+    wvalid  = 1'b0;
+  endtask
+
   // PROTOCOL CHECKS
 
   logic [1:0]  reset_seen = 2'b00;     // axi_rst_n sampled at the last two edges, newest in [0]
