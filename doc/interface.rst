@@ -2,7 +2,7 @@ Muleta-DPD interface
 ====================
 
 This is what the block shows at its ports and registers. The number formats,
-windows and the update itself are in the specification (doc/plan.rst).
+windows and the update itself are in the specification.
 
 
 Ports
@@ -25,7 +25,8 @@ Ports
      - in
      - 1
      -
-     - AXI4-Lite clock, ``clk`` / 2, rising edges aligned
+     - AXI4-Lite clock, ``clk`` / 2, rising edges aligned within the skew
+       that the integration notes give
    * - ``rst_n``
      - in
      - 1
@@ -70,9 +71,8 @@ data until the transfer. Ready may depend on nothing but the block's state.
 The AXI4-Lite port follows the AXI4-Lite protocol. ``s_axil_awprot`` and
 ``s_axil_arprot`` are not present. ``s_axil_wstrb`` must be all ones; a write
 with another strobe is answered with SLVERR and changes nothing. Address bits
-[1:0] are ignored. The slave takes one access at a time: a read and a write
-offered in the same cycle are both served, the read first, and neither is
-lost.
+[1:0] are ignored. The slave serves one access at a time, in the order given
+under Where requests meet, and loses none.
 
 
 Registers
@@ -100,7 +100,13 @@ Registers
      - ``STATUS``
      - RO
      - see fields
-     - [0] mode (1 = predistortion), [1] busy, [2] switching, [3] flush pending, [12:8] engines busy, bit 8 + e for engine e, [19:16] ``ENGINES``
+     - [0] mode (1 = predistortion); [1] busy, as defined under Responses;
+       [2] switching, set while a mode switch is pending and always while the
+       mode differs from ``CTRL.enable``; [3] flush pending, set from a flush
+       until the loader has padded the open windows; [12:8] engines busy, bit
+       8 + e set while engine e has a window loaded, in work or waiting to
+       drain, or while the loader writes a window into it that it has not yet
+       handed over or dropped; [19:16] ``ENGINES``
    * - 0x00C
      - ``ID``
      - RO
@@ -142,8 +148,8 @@ Registers
      - 0
      - [15:0] D.I, [31:16] D.Q
 
-Reads of tap registers return the value written, sign bits as written, other
-bits 0.
+Bits outside the fields read 0, and writes to them are ignored. A tap
+register reads back its fields as written, without sign extension.
 
 Gain table. A write of ``TABLE_G`` holds G in a staging register. A write of
 ``TABLE_D`` writes the entry ``TABLE_ADDR.entry`` of every engine with the staged
@@ -175,22 +181,25 @@ Responses
    * - write of ``PASSES``, ``TAP_H``, ``TAP_C``, ``TABLE_D`` while busy
      - SLVERR
      - none
-   * - write of ``PASSES`` with a value of 0
+   * - write of ``PASSES`` with the pass count [1:0] at 0
      - SLVERR
      - none
    * - read of ``TABLE_G`` or ``TABLE_D`` while busy, or of an absent engine
      - SLVERR
      - none, returns 0
-   * - any access while core ready is low (``rst_n`` and 8 cycles after)
+   * - an access with core ready low at any ``axi_clk`` edge from the one
+       that takes it (for a write, the later of AW and W) to its response
      - SLVERR
-     - none
+     - none, reads return 0; a write that the register file was serving may
+       still land at ``E0`` (see ``rst_n`` under Where requests meet)
    * - otherwise
      - OKAY
      - as the register says
 
 "Busy" is ``STATUS.busy``: the enable is on, a symbol is held in the loader, an
-engine, the drain or the bypass path, or a mode switch is in progress. Writes
-of ``TABLE_G``, ``TABLE_ADDR``, ``CTRL`` are accepted while busy.
+engine, the drain or the bypass path, or a mode switch is in progress. Symbols
+in the input and output FIFOs do not count. Writes of ``TABLE_G``,
+``TABLE_ADDR``, ``CTRL`` are accepted while busy.
 
 
 Where requests meet
@@ -201,14 +210,23 @@ Where requests meet
 
    * - Meeting
      - Outcome
-   * - AXI read and write in the same cycle
-     - both accepted in turn, the read first; each gets its own response
+   * - AXI read and write
+     - the read is served first if it is taken no later than the later of
+       the write's AW and W (so with ARVALID, AWVALID and WVALID high in the
+       same cycle), and the write first otherwise; while an earlier read's
+       response waits for RREADY the write may go first, and while an
+       earlier write's response waits for BREADY the read may; each gets its
+       own response
    * - AXI write of ``CTRL.enable`` while symbols flow
      - flush, drain to empty, switch, fresh stream; no symbol is lost or reordered
    * - ``CTRL.flush`` with a window open
      - the open windows are padded with zeros; exactly the real symbols leave; the next symbol starts a fresh stream
-   * - ``CTRL.flush`` and a symbol at ``sym_in`` in the same cycle
-     - the flush applies to the symbols that the loader has taken; the input FIFO holds the new symbol for the fresh stream
+   * - ``CTRL.flush`` and symbols still in the input FIFO, or at ``sym_in``
+     - the flush covers the symbols that the loader has taken; which of those
+       still in the input FIFO it covers is free, and those it leaves wait in
+       a fresh window for the next flush. To end a stream, software writes
+       ``CTRL.flush`` again each time ``STATUS.flush pending`` reads 0, until
+       ``OUT_COUNT`` equals ``IN_COUNT``
    * - table write or read against engine use
      - cannot meet: refused with SLVERR while busy
    * - ``rst_n`` against a symbol transfer
@@ -246,7 +264,9 @@ first that samples it high:
 At power-up the outputs are undefined until the first reset has acted:
 ``sym_in_ready`` until ``E0`` and ``sym_out_valid`` until ``E0 + 1`` of the
 first ``rst_n``, and the AXI handshakes until ``A0`` of the first
-``axi_rst_n``. A neighbour must take no transfer before then.
+``axi_rst_n``. A neighbour must take no transfer at ``sym_out`` or the AXI
+port at or before then. At ``sym_in`` a transfer at ``E0`` does no harm,
+because its symbol is discarded.
 
 ``axi_rst_n``, sampled low at an ``axi_clk`` edge ``A0``, clears ``awready``,
 ``wready``, ``arready``, ``bvalid`` and ``rvalid`` at ``A0``. They can rise again

@@ -15,8 +15,8 @@ serializers crosses it from north to south through two register stages that
 the block places.
 
 This document is the specification. Port and register behaviour as seen from
-outside is in the interface description (doc/interface.rst). The review of the
-plan is kept in doc/design_review.rst.
+outside is in the interface description. The review of the
+plan is kept in the design review.
 
 
 Data flow
@@ -242,7 +242,7 @@ stand after the previous update of the same window unless said otherwise.
    - ``bt = sat24(rnd(b, 12))`` for each of I and Q
    - ``delta = sat16(-rnd(bt * r1, L - 4))`` for each of I and Q
 
-   ``r1`` is the reciprocal of ``m`` to about 16 bits after one Newton step.
+   ``r1`` is the reciprocal of ``m`` to about 13.7 bits after one Newton step.
    ``delta`` is in the LSB of ``x``.
 
 4. Apply. ``x_new = sat14(x[j] + delta)`` and ``d = x_new - x[j]`` (the change
@@ -277,6 +277,13 @@ Window time is 192 x 32 = 6,144 cycles. Each engine finishes two windows of 56
 centre symbols every 6,144 cycles, so four engines give one symbol every
 6,144 / 448 = 13.714 cycles, 109.4 MBd at 1.5 GHz. Five engines would give
 8.78 cycles per symbol.
+
+A window of ``P`` passes takes 64 ``P`` slots, 2,048 ``P`` cycles. With an
+idle engine and drain and a ready output, its first symbol is taken at
+``sym_out`` 2,048 ``P`` + 22 to 2,048 ``P`` + 37 cycles after the ``clk`` edge
+that writes row 63, and the others follow one a cycle, so the last leaves
+2,048 ``P`` + 92 cycles after that edge at most. The spread of 16 cycles is
+the wait for a lane's slot boundary.
 
 The loop carries a stream of 8 samples, one a cycle. Cycle 0 is the start of
 the lane's slot, sample ``t`` (0 to 7) enters the first multiplier at cycle
@@ -513,7 +520,8 @@ The configuration (taps, pass count, enable) lives in the ``clk`` domain and is
 written over AXI4-Lite. Engines read it only while idle. A write of taps, table
 or pass count while the datapath is busy is answered with SLVERR and changes
 nothing; so is a table read. The datapath is busy while the enable is on or any
-symbol is held in the loader, an engine, the drain or the bypass path.
+symbol is held in the loader, an engine, the drain or the bypass path. Symbols
+in the input and output FIFOs do not count.
 
 - Flush: closes the open windows as above, then the loader starts a fresh
   stream. A flush with no open window does nothing. In bypass it does nothing.
@@ -581,8 +589,10 @@ high again:
   gated clocks tick from ``E0 + 1`` through ``H0 + 4`` and the gated flops see
   their reset whatever their state at power-up.
 - The register file signals "core ready" to the AXI slave. It is low from
-  ``E0`` until ``H0 + 8``. While it is low, the slave answers every core access
-  (new or pending) with SLVERR, and the register file ignores requests.
+  ``E0`` until ``H0 + 8``, and the register file ignores requests meanwhile.
+  The slave answers SLVERR to every access that it holds at an ``axi_clk``
+  edge with core ready low, also when the access's turn comes after core
+  ready has risen, and passes none of them to the register file.
 - SRAM contents are kept.
 
 ``axi_rst_n`` resets only the slave: its handshakes and pending responses. The
@@ -688,8 +698,10 @@ The other sizes of the floorplan are:
      - 512 a side on M5, two tracks apart, a band of 49 um
      - well inside the middle third; bit ``i`` in and out at the same x
    * - bus stage fences
-     - 8 um deep, 4 um wider than the pin band
-     - one row of flops a bit under the north pins and over the south pins
+     - 10 um deep, 4 um wider than the pin band
+     - one row of flops a bit under the north pins and over the south pins,
+       with room for the hold buffers of the bus inputs (up to 2,900 cells
+       in the north fence, 84% of 426 um2 at 8 um before the last hold pass)
    * - ECO keep-out
      - east third of the south edge, 12 um deep
      - no pin and no macro there; the east SRAM columns and the output FIFO start above it
