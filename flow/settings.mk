@@ -66,7 +66,7 @@ SCAN_CHAINS := 16
 
 # PLACEMENT
 PLACE_DENSITY := 0.68
-BUS_STAGE_DEPTH := 8
+BUS_STAGE_DEPTH := 10
 # Setup slack, in ps, that repair at placement aims for.
 SETUP_MARGIN := 0
 
