@@ -84,9 +84,12 @@ module dpd_primer (
   assign st_take = st_we && st_gnt;
 
   // JOB QUEUES
-  // Entry 0 of a lane is the job being read, entry 1 the job after it.
-  logic       job_valid [2][2];
-  logic       job_urgent [2][2];
+  // Entry 0 of a lane is the job being read, entry 1 the job after it. The
+  // flags are packed per lane: readings of an unpacked [2][2] of single bits
+  // number the entries in opposite orders, so a check that pairs registers
+  // by name swaps them.
+  logic [1:0] job_valid [2];
+  logic [1:0] job_urgent [2];
   logic [5:0] job_to [2][2];
   logic [5:0] queued_first [2];
   logic [5:0] next_row [2];

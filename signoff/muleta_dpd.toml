@@ -74,15 +74,3 @@ max = 321.571
 [[goal]]
 figure = "die_area_um2"
 max = 144771
-
-# RETIMED REGISTERS
-# The rtl check compares next states register by register from matching
-# start states, and found 144 registers of the four primers that differ
-# (run hold_margin_10), while the equivalence check proves each primer equal
-# to its RTL from reset with registers free (make equiv, unit dpd_primer).
-# These registers' effects are left to the check's random runs.
-[[retimed]]
-registers = ["gen_engine*.u_engine.u_primer.job_urgent*", "gen_engine*.u_engine.u_primer.sym_lane",
-             "gen_engine*.u_engine.u_primer.sym_row*", "gen_engine*.u_engine.u_primer.sym_urgent",
-             "gen_engine*.u_engine.u_primer.symbol_operand*"]
-reason = "their next states differ from matching start states, while the equivalence check proves the primer equal to its RTL from reset with registers free; the likely cause, states that no run from reset reaches, is not established"
