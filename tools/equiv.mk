@@ -14,6 +14,7 @@ EQUIV_NETLIST ?= build/synth/$(DESIGN_NAME).v
 EQUIV_PLACE_DB ?= build/final/$(DESIGN_NAME).odb
 EQUIV_WALL ?= 900
 EQUIV_MEMORY ?= 16
+EQUIV_RESET_CYCLES ?= 1
 
 EQUIV_UNITS := dpd_primer dpd_response dpd_engine
 EQUIV_LINKS := $(EQUIV_UNITS) top layout
@@ -66,15 +67,15 @@ define equiv_run
 endef
 
 # UNITS
-# A unit is proved from 8 ticks of rst. The reset tree has to hold rst that
-# long at the unit's clock, which no job here checks.
+# rst lasts as long as rst_n was low, and rst_n may be low for a single cycle,
+# so the units and the top are proved from one reset tick.
 $(EQUIV_DIR)/dpd_%/exit_code: $(EQUIV_REF_DIR)/dpd_%.v $(EQUIV_NETLIST) tools/equiv_job.py tools/equiv_strip.py
 	@rm -rf $(@D) && mkdir -p $(@D)/in
 	cp $< $(@D)/in/ref.v
 	cp $<.boxes $(@D)/in/ref.v.boxes
 	$(EQUIV_STRIP) --top dpd_$* $(addprefix --drop-module ,$(EQUIV_BOXES_dpd_$*)) $(EQUIV_NETLIST) $(@D)/in/net.v
 	$(EQUIV_JOB) --golden in/ref.v in/ref.v.boxes --candidate in/net.v in/ref.v.boxes \
-	  --top dpd_$* --clock clk --reset rst=1 --findings $<.findings -o $(@D)/job.yaml
+	  --top dpd_$* --clock clk --reset rst=1 --reset-cycles $(EQUIV_RESET_CYCLES) --findings $<.findings -o $(@D)/job.yaml
 	$(call equiv_run,$(@D))
 
 # TOP
@@ -85,8 +86,8 @@ $(EQUIV_DIR)/top/exit_code: $(EQUIV_REF_DIR)/top.v $(EQUIV_NETLIST) tools/equiv_
 	$(EQUIV_STRIP) --top $(DESIGN_NAME) --port scan_out $(addprefix --drop-module ,$(EQUIV_UNITS)) \
 	  $(EQUIV_NETLIST) $(@D)/in/net.v
 	$(EQUIV_JOB) --golden in/ref.v in/ref.v.boxes --candidate in/net.v in/ref.v.boxes \
-	  --top $(DESIGN_NAME) --clock clk axi_clk --constant scan_en=0 --reset rst_n=0 axi_rst_n=0 --findings $<.findings \
-	  -o $(@D)/job.yaml
+	  --top $(DESIGN_NAME) --clock clk axi_clk --constant scan_en=0 --reset rst_n=0 axi_rst_n=0 --reset-cycles $(EQUIV_RESET_CYCLES) \
+	  --findings $<.findings -o $(@D)/job.yaml
 	$(call equiv_run,$(@D))
 
 # LAYOUT

@@ -19,7 +19,7 @@ parser.add_argument("--lib", nargs="+", required=True)
 parser.add_argument("--clock", nargs="+", required=True)
 parser.add_argument("--constant", nargs="*", default=[], help="NAME=VALUE")
 parser.add_argument("--reset", nargs="*", default=[], help="NAME=VALUE")
-parser.add_argument("--reset-cycles", type=int, default=8)
+parser.add_argument("--reset-cycles", type=int, default=1)
 parser.add_argument("--mode", default="replace")
 parser.add_argument("--netlist-golden", action="store_true")
 parser.add_argument("--findings", help="findings of the reference")
@@ -61,6 +61,10 @@ if args.constant:
     lines.append(f"constants: {yaml_map(args.constant)}")
 if args.reset:
     lines += [f"reset: {yaml_map(args.reset)}", f"reset_cycles: {args.reset_cycles}"]
+    # Beside two clocks the reset ticks count only clock by clock. Without this
+    # the run starts with the reset held and no tick at all.
+    if len(args.clock) > 1:
+        lines.append("settle_on: each_clock")
 if args.hints:
     lines.append(f"hints: {yaml_list(args.hints)}")
 
