@@ -34,7 +34,7 @@ $(shell mkdir -p "$$(readlink -m $(BUILD))")
 .PHONY: synth floorplan pdn place cts grt route final gds views netlist reports check-route check-route-selftest ir-rank \
         power-sources check-power-sources picture layout-picture grid-picture check-floorplan \
         check-floorplan-selftest tool-versions clean FORCE \
-        ci model signoff-function early signoff signoff-modes
+        ci model signoff-function early signoff signoff-modes crossing
 
 synth: $(NETLIST)
 floorplan: $(FLOORPLAN_DB)
@@ -70,7 +70,7 @@ $(STAMPS)/synth.sha256: FORCE
 
 $(STAMPS)/floorplan.sha256: $(NETLIST) FORCE
 	$(call stamp,$@,$(NETLIST) $(SDC_FILE) $(LAYOUT_OPEN) flow/floorplan.tcl flow/scan_swap.tcl $(LAYOUT_LIBS),\
-	  "$(CORE_UTILIZATION) $(ASPECT_RATIO) $(CORE_MARGIN) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL)" \
+	  "$(CORE_UTILIZATION) $(UTILIZATION_TOLERANCE) $(ASPECT_RATIO) $(CORE_MARGIN) $(CORE_WIDTH) $(CORE_HEIGHT) $(MACRO_HALO) $(SRAM_CHANNEL)" \
 	  "$(ECO_KEEPOUT_DEPTH) $(BUS_PIN_TRACKS) $(PIN_LAYER_HORIZONTAL) $(PIN_LAYER_VERTICAL)" \
 	  "$(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(TAP_CELL) $(TAP_DISTANCE) $(SCAN_FLOP) $(SCAN_CELL) $(BUS_STAGE_DEPTH)")
 
@@ -256,6 +256,19 @@ $(REPORT_DIR)/route_timing.txt: $(STAMPS)/route_reports.sha256
 	STAGE=route CLOCKS_PROPAGATED=1 PARASITICS=extraction INPUT_DB=$(ROUTE_DB) $(RUN_LAYOUT) flow/report_ports.tcl > $(BUILD)/route/report_ports.log 2>&1
 
 reports: $(REPORT_DIR)/place_timing.txt
+
+# The skew between the clk and axi_clk pins that the crossings between them
+# cover, one corner a session on the final layout's wires.
+crossing: $(REPORT_DIR)/final_crossing.txt
+
+$(REPORT_DIR)/final_crossing.txt: $(REPORT_DIR)/final_timing.txt flow/report_crossing.tcl
+	@rm -f $@.new
+	for corner in SS TT FF; do \
+	  CORNER=$$corner SPEF_IN=$(FINAL_SPEF) INPUT_DB=$(FINAL_DB) $(RUN_LAYOUT) flow/report_crossing.tcl \
+	    > $(BUILD)/final/crossing_$$corner.log 2>&1 || { tail -5 $(BUILD)/final/crossing_$$corner.log; exit 1; }; \
+	  grep -E '^'$$corner' ' $(BUILD)/final/crossing_$$corner.log >> $@.new; \
+	done
+	mv $@.new $@
 
 layout-picture: $(FINAL_DEF)
 	@mkdir -p doc/images

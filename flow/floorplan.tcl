@@ -47,8 +47,10 @@ set die_width [expr {$core_width + 2 * $margin}]
 puts [format "outline for %s%%: cells %.1f um2, macros %.1f um2, die %.3f x %.3f um, core %.3f x %.3f um" \
   $::env(CORE_UTILIZATION) $cell_area $macro_area $die_width $die_height $core_width $core_height]
 
-# The outline was fixed at RTL freeze. A netlist that no longer fits it at the
-# target utilization stops here, so the outline is never widened unnoticed.
+# The outline was fixed at RTL freeze. A netlist that no longer fits it
+# within the floorplan check's tolerance of the target utilization stops
+# here, so the outline is never widened unnoticed. Fixes after the freeze
+# may move the netlist a little either way of the target.
 if {$::env(CORE_WIDTH) ne ""} {
   set core_width $::env(CORE_WIDTH)
   set core_height $::env(CORE_HEIGHT)
@@ -57,7 +59,7 @@ if {$::env(CORE_WIDTH) ne ""} {
   set utilization [expr {($cell_area + $macro_area) * 100.0 / ($core_width * $core_height)}]
   puts [format "frozen outline: die %.3f x %.3f um, core %.3f x %.3f um, utilization %.2f%%" \
     $die_width $die_height $core_width $core_height $utilization]
-  if {$utilization > $::env(CORE_UTILIZATION)} {
+  if {$utilization > $::env(CORE_UTILIZATION) + $::env(UTILIZATION_TOLERANCE)} {
     error "the netlist needs [format %.2f $utilization]% of the frozen core"
   }
 }

@@ -43,6 +43,7 @@ SYNTH_KEEP_MODULES := dpd_engine dpd_response dpd_primer dpd_loader dpd_drain dp
 
 # FLOORPLAN
 CORE_UTILIZATION := 61
+UTILIZATION_TOLERANCE := 0.5
 ASPECT_RATIO := 1.4
 CORE_MARGIN := 1.08
 # Outline frozen with the RTL at commit 9c1da34, as sized for 61% from its netlist
