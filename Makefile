@@ -368,6 +368,8 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) -s scan-shift SCAN_NETLIST=$(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) -s four-state
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/whole
+	$(MAKE) -s final eco-revision
+	signoff run signoff/muleta_dpd_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_revision
 
 # The timing checks whose audit is the longest part of a whole run, one
 # process a mode side by side, each on a copy of the configuration that keeps
@@ -399,3 +401,6 @@ clean:
 	  $(BUILD)/route $(BUILD)/final $(STAMPS) $(REPORT_DIR)
 
 FORCE:
+
+# The second revision: the symbol output moved by an ECO on the final layout.
+include flow/eco_revision.mk
