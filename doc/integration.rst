@@ -2,8 +2,10 @@ Integration notes
 =================
 
 These notes are for the chip level that places ``muleta_dpd``. The figures
-come from the final layout of run ``open_extraction`` unless a line says
-otherwise.
+come from the final layout of run ``control_fixes`` unless a line says
+otherwise. The SRAMs' timing and power rest on Liberty views at 0.7 V and
+25 C only, which every corner reads unchanged with a 10% derate on their
+arcs, so the figures of analyses that include them are marked as estimates.
 
 Outline and pins
 ----------------
@@ -45,32 +47,59 @@ writes from the layout). A top level with another strap pitch must rerun the
 block's drop analysis with its own points. The block holds the whole static
 drop budget of 2% per rail from these points; the top level's mesh is
 budgeted separately. On the workload at SS sign-off's static analysis gives
-1.86% on VDD and 1.86% on VSS (11.7 mV each; at the 64-word SRAMs of
-engines 2 and 3 on run ``ir_columns``) of the block's 493.6 mW, of which
-250.8 mW are in the SRAMs (run ``open_extraction``).
+an estimated 1.86% on VDD and 1.86% on VSS (11.7 mV each; at the 64-word
+SRAMs of engines 2 and 3 on run ``ir_columns``) of the block's 493.6 mW, of
+which 250.8 mW are in the SRAMs, on the layout of run ``open_extraction``,
+before the control fixes. Power and drop were not measured again on the
+final layout.
 
 Clocks
 ------
 
 ``clk`` (1.5 GHz) and ``axi_clk`` (750 MHz) must arrive at their pins with
-their rising edges aligned, as two outputs of one clock generator. Inside the
-block ``axi_clk`` is delayed at its root by a line of buffers (7 in the final
-layout) so that its registers see it with about the same mean latency as
-``clk``'s. At the slow corner, on extracted wires, ``clk`` reaches its 77,193
-register and macro clock pins in 368 to 397 ps (mean 378 ps) and ``axi_clk``
-its 150 registers in 367 to 376 ps (mean 371 ps). The registers on port paths
+their rising edges aligned, as two outputs of one clock generator, within the
+skew below. The register file and the AXI slave exchange data in every cycle
+without synchronizers. If ``axi_clk`` arrives later than ``clk``, the paths
+into ``clk`` lose setup and the paths into ``axi_clk`` lose hold by the same
+amount, and the other way round if it arrives earlier. The block's timing
+covers the skew that the worst of those slacks leaves, beyond the clock
+uncertainty of the constraints (estimates from ``make crossing``, one corner
+a session on the open extraction, run ``control_fixes``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``axi_clk`` later than ``clk``
+     - ``axi_clk`` earlier than ``clk``
+   * - SS
+     - up to 49.9 ps
+     - up to 105.3 ps
+   * - TT
+     - up to 97.2 ps
+     - up to 46.5 ps
+   * - FF
+     - up to 85.1 ps
+     - up to 10.1 ps
+
+The fast corner binds when ``axi_clk`` arrives early: the crossing into
+``clk`` then has 10.1 ps of hold. Inside the block ``axi_clk`` is delayed at
+its root by a line of buffers (8 in the final layout) so that its registers
+see it with about the same mean latency as ``clk``'s. At the slow corner, on
+extracted wires, ``clk`` reaches its 77,197 register and macro clock pins in
+an estimated 379.9 to 399.8 ps (mean 388.0 ps) and ``axi_clk`` its 152
+registers in 375.9 to 381.1 ps (mean 378.0 ps). The registers on port paths
 lie within 10 ps of their clock's mean.
 
 Hold is repaired in the block with 10 ps of margin at the slow and the fast
 corner, in the functional and the shift mode, and a last pass repairs the
-functional mode on wires from the open extractor that sign-off runs (run
-``open_extraction``). The layout tool's own extractor spreads a long wire's
+functional mode on wires from the open extractor that sign-off runs. The layout tool's own extractor spreads a long wire's
 capacitance where the open one lumps a straight run and its coupling at its
 ends, and on the long wires of the gated clock trees the two differed by up
 to 17 ps of clock arrival. A top level that times the block flat with
 another extractor should expect hold inside the block to move by that
-order, and the block's hold margins at FF are 9.5 ps in the functional mode
-and 3.5 ps in the shift mode on the open extraction.
+order, and the block's estimated hold margins at FF are 9.8 ps in the
+functional mode and 2.3 ps in the shift mode on the open extraction.
 
 Port timing
 -----------
@@ -78,12 +107,22 @@ Port timing
 Every port budget counts from the mean clock arrival at the block's
 registers, as the constraints in ``constraints/func.sdc`` give it: 267 ps in
 and out on the symbol ports, 300 ps on the bus, 667 ps on the AXI ports
-against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. The symbol
-ports are to move to 320 ps in and 347 ps out for the planned ECO. The
-layout's timing repair aims at those budgets, and its reports give the slack
-at them beside the functional ones (+34.0 ps in, +55.9 ps out). Every port
+against ``axi_clk``, and 267 ps on ``rst_n`` and the scan ports. Every port
 meets one buffer or inverter inside the block: the port nets are held
 against later repair once their buffers are in.
+
+The second revision (``make eco-revision``, configuration
+``signoff/muleta_dpd_eco.toml``) is an ECO on the final layout for the next
+top-level floorplan. It moves the 34 ``sym_out_*`` pins to M5 on the south
+edge, x 425.388 to 431.724 um (the east third, beside engine 3's SRAM
+columns), four tracks apart in bit order, and times the symbol ports at
+320 ps in and 347 ps out. The base layout's repair already aims at those
+budgets. At SS on the open extraction the base gives an estimated +18.3 ps
+in and +50.0 ps out at them with the pins on the east edge, and the
+revision +13.9 ps in (``sym_out_ready``, which moves with the outputs) and
++31.7 ps out at the new pins. The revision adds no
+cell, moves the 34 output port cells beside the new pins, resizes one, and
+leaves every clock net, clock cell, macro and other pin as it was.
 
 Resets and test
 ---------------
@@ -106,15 +145,13 @@ Views and what is not delivered yet
   ``build/views/``. The SPEF is the open extraction of the final layout,
   the one that the final reports and sign-off time (see Clocks), and the
   Liberty is written on it. The Liberty gives clock-to-output arcs with the
-  clock tree inside (``sym_out_valid``: 538 ps slow, 328 ps fast at the
-  smallest load, views of the layout of run ``open_extraction``; the layout
-  tool's own extraction gave 536 and 323 ps). These views have not been used
+  clock tree inside (``sym_out_valid``: an estimated 524 ps slow, 316 ps
+  fast at the smallest load, first entry of each table). These views have not been used
   at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
-  this machine, and the record ``open_extraction`` lists each group's verdict
-  on this layout. Every check was started on it. All that apply passed but
-  size and the mutant bar, which are open. The timing group's clocks, sdc,
-  constrained and exceptions checks ran later in one process a mode (record
-  ``timing_audit_by_mode``): clocks and exceptions pass, and sdc and
-  constrained pass all but the items that compare the two modes, which
-  CI's early sign-off passes with both modes on the placed DEF.
+  this machine, and the record ``control_fixes`` lists each group's verdict
+  on this layout and on the second revision, and the checks that were not
+  run again on them.
+- The second revision (``make eco-revision``) leaves its database, DEF, GDS,
+  open extraction and timing reports at both corners in
+  ``build/eco_revision/``. No LEF or Liberty views are written for it yet.
