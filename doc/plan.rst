@@ -700,8 +700,9 @@ The other sizes of the floorplan are:
    * - bus stage fences
      - 10 um deep, 4 um wider than the pin band
      - one row of flops a bit under the north pins and over the south pins,
-       with room for the hold buffers of the bus inputs (up to 2,900 cells
-       in the north fence, 84% of 426 um2 at 8 um before the last hold pass)
+       with room for the hold buffers of the bus inputs (at 8 um, 2,623 cells
+       filled 84% of the north fence before the last hold pass, which then
+       asked for 1,488 more)
    * - ECO keep-out
      - east third of the south edge, 12 um deep
      - no pin and no macro there; the east SRAM columns and the output FIFO start above it
