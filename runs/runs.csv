@@ -31,3 +31,8 @@ port_nets_held,trial of the flow of d3ab03a with port nets held and a 25 ps hold
 open_extraction,06385b3 on RTL 9c1da34 (SS setup; hold at both corners; open extraction),final,3.2,0.0,9.5,53,0,90111
 open_extraction_signoff,open_extraction layout timed by sign-off (SS setup; FF hold),final,3.5,0.0,9.7,,0,90111
 timing_audit_by_mode,ab7cd66 (open_extraction layout rebuilt; clocks sdc constrained exceptions one process a mode; no flow figures),final,,,,,,90111
+control_fixes_fence8,e5dc862 RTL with 8 um bus fences (stopped in the last hold pass: DPL-0038),final,,,,,,
+control_fixes_fence10,e5dc862 RTL with 10 um bus fences (superseded by the primer change),final,,,,,,
+control_fixes,b716bf5 RTL with the flow of 320c59d (SS setup; hold at both corners; open extraction),final,3.7,0.0,9.8,7,0,90242
+control_fixes_signoff,control_fixes layout timed by sign-off (SS setup; FF hold; functional mode),final,3.8,0.0,9.6,,0,90242
+control_fixes_eco_revision,second revision on the control_fixes layout (flow reports; open extraction),final,3.7,0.0,9.8,,0,
