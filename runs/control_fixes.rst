@@ -165,6 +165,9 @@ again, the timing as one process a mode (``scripts/signoff_mode_config.py``).
        points rest on 20,000 random cycles, not on a proof; scan_en at 0 and
        the 16 scan outputs not compared
      - 3,670 s
+   * - structure, crossings, grid; antenna
+     - pass (7 of 7, 4 of 4, 7 of 7); N/A, the kit has no antenna rules
+     - 232 s, 3,989 s, 4,068 s
    * - slack, functional mode (sessions of the first run, which finished)
      - setup at SS +3.8 ps; hold +29.5 ps at SS, +17.6 ps at TT, +9.6 ps at
        FF (estimates)
@@ -209,14 +212,13 @@ the second revision.
 Not run on this layout
 ----------------------
 
-Crossings, macros, grid, corners, parasitics, gatesim, electrical, the
+Macros, corners, parasitics, gatesim, electrical, the
 shift mode's slack, clocks, sdc, constrained, exceptions, placement,
 routing, drc, lvs, power and ir have no verdict on the final layout.
 Gatesim, electrical and both modes' slack were started three times: the
 first runs stopped when the disk filled with scratch builds, the second
 were stopped to leave memory and cores to the CI dry run, and the third,
-like the run of crossings, macros, grid, corners and parasitics (which
-passed structure and found antenna N/A), had not finished when the
+like the run of macros, corners and parasitics, had not finished when the
 session ended; each of these runs times one mode and corner at a time. Their last verdicts are those of the layout before
 the control fixes (runs ``open_extraction`` and ``timing_audit_by_mode``).
 The flow's own reports on this layout list no slew, capacitance or fanout
