@@ -371,23 +371,24 @@ signoff: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 	$(MAKE) -s final eco-revision
 	signoff run signoff/muleta_dpd_eco.toml -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/eco_revision
 
-# The timing checks whose audit is the longest part of a whole run, one
-# process a mode side by side, each on a copy of the configuration that keeps
-# that mode alone. Partial runs, no sign-off: they measure these checks on the
-# final layout where the whole run does not fit the machine (pending row
+# The timing checks, one process a mode side by side, each on a copy of the
+# configuration that keeps that mode alone (SIGNOFF_CONFIG names the base or
+# the second revision). Partial runs, no sign-off: they measure these checks
+# on a layout where the whole run does not fit the machine (pending row
 # whole_signoff).
-MODE_CHECKS := clocks,sdc,constrained,exceptions
+MODE_CHECKS := timing
 MODES := func shift
+MODE_STEM = $(notdir $(basename $(SIGNOFF_CONFIG)))
 signoff-modes: $(GDS) $(BUILD)/final/$(DESIGN_NAME).v
 	@mkdir -p $(BUILD)/signoff-config
 	@for mode in $(MODES); do \
-	  python3 scripts/signoff_mode_config.py $(SIGNOFF_CONFIG) $$mode $(BUILD)/signoff-config/$(DESIGN_NAME).$$mode.toml || exit 1; \
+	  python3 scripts/signoff_mode_config.py $(SIGNOFF_CONFIG) $$mode $(BUILD)/signoff-config/$(MODE_STEM).$$mode.toml || exit 1; \
 	done
 	@pids=; for mode in $(MODES); do \
-	  signoff run $(BUILD)/signoff-config/$(DESIGN_NAME).$$mode.toml --only $(MODE_CHECKS) -j 2 \
-	    --out $(BUILD)/signoff/mode_$$mode > $(BUILD)/signoff-config/$$mode.log 2>&1 & pids="$$pids $$!"; \
+	  signoff run $(BUILD)/signoff-config/$(MODE_STEM).$$mode.toml --only $(MODE_CHECKS) -j 2 \
+	    --out $(BUILD)/signoff/$(MODE_STEM)_$$mode > $(BUILD)/signoff-config/$(MODE_STEM).$$mode.log 2>&1 & pids="$$pids $$!"; \
 	done; status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	for mode in $(MODES); do echo "== $$mode"; cat $(BUILD)/signoff-config/$$mode.log; done; exit $$status
+	for mode in $(MODES); do echo "== $$mode"; cat $(BUILD)/signoff-config/$(MODE_STEM).$$mode.log; done; exit $$status
 
 # CONTINUOUS INTEGRATION
 ci:
