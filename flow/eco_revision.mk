@@ -2,7 +2,7 @@ ifndef FINAL_DB
 $(error flow/eco_revision.mk is included before the Makefile's stage variables)
 endif
 
-.PHONY: eco-revision
+.PHONY: eco-revision eco-picture
 
 # The base is whatever build/final holds. It is not remade from here, so a
 # copied base serves as well as a built one (make final first).
@@ -83,3 +83,11 @@ $(ECO_REVISION_GDS): $(ECO_REVISION_DEF) flow/gds.py
 	python3 flow/gds.py --def $(ECO_REVISION_DEF) --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --lef $(TECH_LEF) $(SC_LEF) $(ADDITIONAL_LEFS) --gds $(SC_GDS) --empty $(MACROS) \
 	  --output $@ > $(ECO_REVISION_DIR)/gds.log 2>&1 || { tail -5 $(ECO_REVISION_DIR)/gds.log; exit 1; }
+
+# The south-east corner of the revision, with the symbol output pins at the
+# south edge and the wires that reach them.
+eco-picture: $(ECO_REVISION_DEF)
+	@mkdir -p doc/images
+	PICTURE_DEF=$(ECO_REVISION_DEF) PICTURE=doc/images/eco_revision_pins.png PICTURE_ROUTED=1 \
+	  PICTURE_AREA="390 0 450 36" QT_QPA_PLATFORM=offscreen \
+	  openroad -no_splash -exit flow/picture.tcl > $(ECO_REVISION_DIR)/picture.log 2>&1
