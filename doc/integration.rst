@@ -47,11 +47,10 @@ writes from the layout). A top level with another strap pitch must rerun the
 block's drop analysis with its own points. The block holds the whole static
 drop budget of 2% per rail from these points; the top level's mesh is
 budgeted separately. On the workload at SS sign-off's static analysis gives
-an estimated 1.86% on VDD and 1.86% on VSS (11.7 mV each; at the 64-word
-SRAMs of engines 2 and 3 on run ``ir_columns``) of the block's 493.6 mW, of
-which 250.8 mW are in the SRAMs, on the layout of run ``open_extraction``,
-before the control fixes. Power and drop were not measured again on the
-final layout.
+an estimated 1.856% on VDD and 1.859% on VSS (11.7 mV each, at 64-word SRAMs
+of engines 3 and 2) of the block's 493.2 mW, of which 250.8 mW are in the
+SRAMs, on the final layout (run ``control_fixes_groups``); the second
+revision gives the same figures.
 
 Clocks
 ------
@@ -99,7 +98,10 @@ ends, and on the long wires of the gated clock trees the two differed by up
 to 17 ps of clock arrival. A top level that times the block flat with
 another extractor should expect hold inside the block to move by that
 order, and the block's estimated hold margins at FF are 9.8 ps in the
-functional mode and 2.3 ps in the shift mode on the open extraction.
+functional mode and 2.3 ps in the shift mode on the open extraction, by the
+flow's reports with both corners loaded; sign-off's timing, one corner a
+session on the same extraction, reads an estimated +9.6 ps at FF in each
+mode (run ``control_fixes_groups``).
 
 Port timing
 -----------
@@ -120,7 +122,10 @@ columns), four tracks apart in bit order, and times the symbol ports at
 budgets. At SS on the open extraction the base gives an estimated +18.3 ps
 in and +50.0 ps out at them with the pins on the east edge, and the
 revision +13.9 ps in (``sym_out_ready``, which moves with the outputs) and
-+31.7 ps out at the new pins. The revision adds no
++31.7 ps out at the new pins. Sign-off's timing of the revision at SS reads
+an estimated +19.7 ps setup at ``sym_out_ready``, +88.6 ps at ``sym_in_*``
+and +67.6 ps at the outputs, and the outputs' hold +67.0 ps at FF (run
+``control_fixes_groups``). The revision adds no
 cell, moves the 34 output port cells beside the new pins, resizes one, and
 leaves every clock net, clock cell, macro and other pin as it was.
 
@@ -149,9 +154,9 @@ Views and what is not delivered yet
   fast at the smallest load, first entry of each table). These views have not been used
   at a top level yet.
 - The block is not signed off. The whole sign-off run does not finish on
-  this machine, and the record ``control_fixes`` lists each group's verdict
-  on this layout and on the second revision, and the checks that were not
-  run again on them.
+  this machine; the records ``control_fixes`` and ``control_fixes_groups``
+  list each group's verdict on this layout and on the second revision. Size
+  and the mutant bar are open.
 - The second revision (``make eco-revision``) leaves its database, DEF, GDS,
   open extraction and timing reports at both corners in
   ``build/eco_revision/``. No LEF or Liberty views are written for it yet.

@@ -15,7 +15,8 @@ design area 89,665 um2), since every stage runs on pinned cores with a fixed
 thread count.
 
 ``signoff.csv`` is generated: ``signoff run signoff/muleta_dpd.toml --record``
-writes it (with ``--only``, the figures of the checks that ran), and a whole
+and ``signoff run signoff/muleta_dpd_eco.toml --record`` write it, a block of
+rows for each revision (with ``--only``, the figures of the checks that ran), and a whole
 run's record check holds the main figures within 2% of it. It is committed
 as the sign-off command left it, and renewed the same way after a change
 that moves a figure.

@@ -207,23 +207,19 @@ The goals error is the throughput goal, whose figure only the bench check
 measures and which that run left out; the bench passes on the same RTL.
 The disturbance goal passes at 0.0059% against 3%. Slack, electrical,
 rtl, gatesim, structure, drc, lvs, routing, power and ir were not run on
-the second revision.
+the second revision in this run; run ``control_fixes_groups`` made them.
 
 Not run on this layout
 ----------------------
 
 Macros, corners, parasitics, gatesim, electrical, the
 shift mode's slack, clocks, sdc, constrained, exceptions, placement,
-routing, drc, lvs, power and ir have no verdict on the final layout.
-Gatesim, electrical and both modes' slack were started three times: the
-first runs stopped when the disk filled with scratch builds, the second
-were stopped to leave memory and cores to the CI dry run, and the third,
-like the run of macros, corners and parasitics, had not finished when the
-session ended; each of these runs times one mode and corner at a time. Their last verdicts are those of the layout before
-the control fixes (runs ``open_extraction`` and ``timing_audit_by_mode``).
-The flow's own reports on this layout list no slew, capacitance or fanout
-miss at SS or FF and read shift-mode hold +2.3 ps, and CI's early sign-off
-passes sdc, constrained and exceptions with both modes on the placed DEF.
+routing, drc, lvs, power and ir had no verdict on the final layout when this
+run's session ended: the first runs of gatesim, electrical and both modes'
+slack stopped when the disk filled with scratch builds, the second were
+stopped to leave memory and cores to the CI dry run, and the third had not
+finished. Run ``control_fixes_groups`` made them on the same layout, and
+the second revision's other checks too.
 
 Clock crossings
 ---------------

@@ -36,3 +36,5 @@ control_fixes_fence10,e5dc862 RTL with 10 um bus fences (superseded by the prime
 control_fixes,b716bf5 RTL with the flow of 320c59d (SS setup; hold at both corners; open extraction),final,3.7,0.0,9.8,7,0,90242
 control_fixes_signoff,control_fixes layout timed by sign-off (SS setup; FF hold; functional mode),final,3.8,0.0,9.6,,0,90242
 control_fixes_eco_revision,second revision on the control_fixes layout (flow reports; open extraction),final,3.7,0.0,9.8,,0,
+control_fixes_groups,control_fixes layout signed off group by group (SS setup; FF hold; functional mode; sign-off),final,3.8,0.0,9.6,,0,90242
+control_fixes_groups_eco,second revision signed off group by group (SS setup; FF hold; functional mode; sign-off),final,3.8,0.0,9.6,,0,
